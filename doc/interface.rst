@@ -10,7 +10,7 @@ on its east edge. Software configures it and reads the CIRs back over APB4 on
 the south edge.
 
 The tap count ``TAPS`` is a parameter of ``sts_fpv_pkg`` (a multiple of 8
-from 96 to 128, 128 as built). ``Q = TAPS/4`` is the number of taps held in
+from 96 to 128, 96 as built). ``Q = TAPS/4`` is the number of taps held in
 each bank. Every figure below that depends on the tap count is given in
 these terms.
 
@@ -413,7 +413,9 @@ cycles.
 Errors and ordering
 ~~~~~~~~~~~~~~~~~~~
 
-Reads of an unmapped address return zero with ``apb_pslverr`` high. Writes
+``apb_prdata`` is zero on writes and on every transfer that ends with
+``apb_pslverr`` high. Reads of an unmapped address return zero with
+``apb_pslverr`` high. Writes
 to an unmapped address, a read-only register or the CIR window change
 nothing and end with ``apb_pslverr`` high.
 
@@ -443,7 +445,9 @@ and no effect. A core reset empties the STS queue, the correlator, both
 sets' states, the search and the result queue, clears the counters and
 restores THRESH and ENVn. The CIR banks keep their contents. An APB
 transfer that is under way when the core enters reset ends with
-``apb_pslverr`` high. A transfer that starts within 8 ``pclk`` cycles after
+``apb_pslverr`` high, except that one whose reset begins in its last 4
+``pclk`` cycles may instead end normally, in which case a write took effect
+before the reset. A transfer that starts within 8 ``pclk`` cycles after
 ``rst_n`` rises may end with ``apb_pslverr`` high and no effect, and later
 ones complete normally. The next result after a core reset has RESET set.
 
