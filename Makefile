@@ -1,0 +1,102 @@
+# sts_fpv build
+
+all: place-both
+
+include tools/tools.mk
+include tb/bench.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# Layout flow
+FLOW_THREADS ?= 8
+VARIANT ?= base
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+SHIFT_SDC ?= constraints/shift.sdc
+BANK_VIEW ?= build/flow/views/$(SRAM_NAME)_TT_1p8V_25C.lib
+FLOW_SCRIPTS = flow/settings.tcl flow/variant/%.tcl
+FLOW_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) $(BANK_VIEW)
+STAGES = floorplan pdn scan_swap global_place scan_stitch detail_place
+OPENROAD ?= openroad
+
+.PHONY: all $(STAGES) place place-both flow-ci check-floorplan check-floorplan-faults placement-image flow-clean FORCE
+
+floorplan pdn scan_swap global_place scan_stitch detail_place: %: build/flow/$(VARIANT)/%.odb
+place: detail_place
+place-both:
+	$(MAKE) place VARIANT=base
+	$(MAKE) place VARIANT=b0
+
+# Bank timing view for the flow
+$(BANK_VIEW): scripts/bank_lib.sh $(SRAM_LIB)
+	bash scripts/bank_lib.sh $(SRAM_LIB) $@
+
+# Stage rules
+# Run a stage again only when the content of an input changes. The digest
+# file of its inputs keeps its date while the digests stay the same.
+define flow_stage
+build/flow/%/$(1).sum: flow/$(1).tcl $(FLOW_SCRIPTS) $(FLOW_INPUTS) $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/flow/%/$(1).odb: build/flow/%/$(1).sum
+	@echo "flow: $$* $(1), $(FLOW_THREADS) threads"
+	@start=$$$$(date +%s); \
+	RESULTS_DIR=build/flow/$$* FLOW_VARIANT=$$* NUM_CORES=$(FLOW_THREADS) \
+	NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) SRAM_LIB=$(BANK_VIEW) \
+	$$(PNR) flow/$(1).tcl > build/flow/$$*/$(1).log 2>&1 \
+	  || { tail -20 build/flow/$$*/$(1).log; echo "flow: $$* $(1) failed, see build/flow/$$*/$(1).log"; exit 1; }; \
+	grep -h "^$(1):" build/flow/$$*/$(1).log | grep -v "worst\|paths" || true; \
+	echo "flow: $$* $(1) done in $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+build/flow/%.odb check-floorplan-faults: THREADS = $(FLOW_THREADS)
+
+$(eval $(call flow_stage,floorplan,$(FLOW_NETLIST)))
+$(eval $(call flow_stage,pdn,build/flow/%/floorplan.odb))
+$(eval $(call flow_stage,scan_swap,build/flow/%/pdn.odb))
+$(eval $(call flow_stage,global_place,build/flow/%/scan_swap.odb))
+$(eval $(call flow_stage,scan_stitch,build/flow/%/global_place.odb))
+$(eval $(call flow_stage,detail_place,build/flow/%/scan_stitch.odb))
+
+.SECONDARY:
+
+# Floorplan and scan check
+check-floorplan: build/flow/$(VARIANT)/detail_place.odb
+	scripts/check_floorplan build/flow/$(VARIANT)/detail_place.def --variant $(VARIANT) \
+	  $(if $(filter-out base,$(VARIANT)),--match-pins build/flow/base/detail_place.def)
+
+# The check must fail on a layout with known faults
+check-floorplan-faults: build/flow/base/detail_place.odb
+	@echo "check: applying tests/cases/floorplan_faults.tcl to the base placement"
+	rm -f build/flow/base/faults.def
+	RESULTS_DIR=build/flow/base FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
+	NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) SRAM_LIB=$(BANK_VIEW) \
+	$(PNR) tests/cases/floorplan_faults.tcl > build/flow/base/faults.log 2>&1
+	@status=0; scripts/check_floorplan build/flow/base/faults.def --variant base \
+	  --settings tests/cases/floorplan_faults_settings.tcl > build/flow/base/faults.check || status=$$?; \
+	cat build/flow/base/faults.check; \
+	if [ $$status -ne 1 ]; then echo "check: expected exit 1, got $$status"; exit 1; fi; \
+	missing=0; while read -r line; do \
+	  grep -qF "FAIL $$line" build/flow/base/faults.check || { echo "check: no failure for '$$line'"; missing=1; }; \
+	done < tests/cases/floorplan_faults.expected; \
+	if [ $$missing -ne 0 ]; then exit 1; fi; \
+	echo "check: every planted fault was found"
+
+# Base outline for CI
+flow-ci: check-floorplan check-floorplan-faults
+
+# Picture of the placement
+placement-image: doc/images/placement.png
+
+doc/images/placement.png: build/flow/base/detail_place.odb flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/flow/base/detail_place.def IMAGE_FILE=$@ \
+	$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > build/flow/base/image.log 2>&1
+	@echo "flow: wrote $@"
+
+flow-clean:
+	rm -rf build/flow/base build/flow/b0
+
+FORCE:

@@ -1,0 +1,3 @@
+# Base outline
+
+set remove_north_band 0

@@ -1,0 +1,12 @@
+run,netlist,variant,die_um,stage,func_wns_ns,func_tns_ns,shift_wns_ns,ff_hold_ns,overflow_gcells,drc,cell_area_um2,utilization_pct,note
+r00_scan_domains,A,base,2440 x 1220,detail_place,-11.593,-16.962,15.463,0.033,,,,,before: APB flops in two chains; slack over all endpoints
+r00_scan_domains,A,base,2440 x 1220,detail_place,-1.993,-4.241,16.198,0.032,,,714595,52.2,after: APB flops in one chain; slack over all endpoints
+r01_plan_outline,A,base,2440 x 1220,detail_place,0.202,,15.903,0.037,,,725871,53.0,
+r01_plan_outline,A,b0,2440 x 1133,detail_place,-2.608,,14.838,0.032,,,723790,62.4,
+r02_plan_outline,C,base,2440 x 1220,detail_place,0.218,0.000,15.959,0.047,31,,616555,45.0,
+r02_plan_outline,C,b0,2440 x 1133,detail_place,0.258,0.000,14.982,0.070,171,,616191,53.1,
+r03_strip_fence,C,base,2516 x 1258,detail_place,0.144,0.000,14.950,0.103,40,,616561,39.6,capture cells fenced
+r03_strip_fence,C,b0,2516 x 1163,detail_place,0.109,0.000,14.318,0.060,218,,617898,46.9,capture cells fenced
+r04_derived_outline,C,base,2516 x 1258,detail_place,0.254,0.000,15.109,0.042,31,,620485,39.9,
+r04_derived_outline,C,b0,2516 x 1163,detail_place,0.323,0.000,14.536,0.064,163,,617513,46.8,
+r05_density_070,C,b0,2516 x 1163,detail_place,0.018,0.000,13.752,0.062,94,,614429,46.6,placement density 0.70

@@ -1,0 +1,3 @@
+# Planted settings fault
+
+set signal_layers met1-met5
