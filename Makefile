@@ -99,4 +99,31 @@ doc/images/placement.png: build/flow/base/detail_place.odb flow/image.tcl
 flow-clean:
 	rm -rf build/flow/base build/flow/b0
 
+# Continuous integration
+# The test command: the function checks, both placements with their
+# floorplan checks, equivalence of the placed netlist and the early sign-off
+# of both outlines.
+CI_DIR ?= build/ci
+
+.PHONY: check check-function check-place check-equivalence check-early
+
+check: tools-check check-function check-place check-equivalence check-early
+	@echo "check: passed"
+
+check-function:
+	@echo "check: lock, design, bench and mutants"
+	signoff run signoff/sts_fpv.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+check-place:
+	$(MAKE) flow-ci
+	$(MAKE) place VARIANT=b0
+	$(MAKE) check-floorplan VARIANT=b0
+
+check-equivalence: build/flow/base/detail_place.odb
+	$(MAKE) eqcheck NETLIST=build/flow/base/detail_place.v EQ_DIR=$(CI_DIR)/equivalence
+
+check-early: build/flow/base/detail_place.odb build/flow/b0/detail_place.odb
+	signoff run signoff/sts_fpv.toml --early build/flow/base/detail_place.def --out $(CI_DIR)/early-base
+	signoff run signoff/sts_fpv_b0.toml --early build/flow/b0/detail_place.def --out $(CI_DIR)/early-b0
+
 FORCE:

@@ -49,11 +49,11 @@ set_output_delay {*}$apb_clock -max 8.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # Scan ports
-# Give the scan ports their shift budget here too, because after stitching the
-# last flip-flop of each chain drives scan_out in functional operation as well.
-set_input_delay {*}$core_clock -max 10.0 [get_ports scan_in[*]]
+# Bound the scan ports to half a core cycle. They carry no data while scan_en
+# is low, but the last flip-flop of each stitched chain still drives scan_out.
+set_input_delay {*}$core_clock -max 6.0 [get_ports scan_in[*]]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_in[*]]
-set_output_delay {*}$core_clock -max 10.0 [get_ports scan_out[*]]
+set_output_delay {*}$core_clock -max 6.0 [get_ports scan_out[*]]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out[*]]
 
 # Reset inputs
@@ -91,3 +91,15 @@ set_false_path -hold -from [get_cells {u_csr.response_rdata* u_csr.response_erro
 set_max_delay 12.019 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb_if.core_reset_flag*]
 # Drop hold on the flag's set, which no APB edge launches.
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_apb_if.core_reset_flag*]
+
+# Scan lockup latches
+# The latches exist only once the chains are stitched.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  # Bound the hop from each lockup latch into the other clock's flip-flop to
+  # one core cycle. A chain changes clock only there, and the hop carries no
+  # data while scan_en is low.
+  set_max_delay 12.019 -ignore_clock_latency -from $lockup_latches
+  # Drop hold on the same hop, which the tester times in shift mode alone.
+  set_false_path -hold -from $lockup_latches
+}

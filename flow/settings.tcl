@@ -132,6 +132,7 @@ proc save_checkpoint {stage} {
   global results_dir
   write_db $results_dir/$stage.odb
   write_def $results_dir/$stage.def
+  write_verilog $results_dir/$stage.v
 }
 
 # Check supply connections
