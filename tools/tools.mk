@@ -49,3 +49,11 @@ eqcheck: $(NETLIST)
 	CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) SYNTH_STAGES=$(SYNTH_DIR)/stages \
 	EQ_BUDGET=$(EQ_BUDGET) THREADS=$(THREADS) \
 	bash tools/eqcheck.sh $(NETLIST) $(EQ_DIR)
+
+# Tool presence
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	  echo "tools: $$($$tool --version 2>&1 | head -1)"; \
+	done
