@@ -12,7 +12,7 @@ run has a record beside it. Every run went to detailed placement with ideal cloc
      - meaning
    * - netlist
      - A: 46,079 cells and 15,017 flops, the first synthesized netlist. C: 38,948 cells and
-       12,600 flops, the netlist at 96 taps.
+       12,600 flops, the netlist at 96 taps. C2: 39,251 cells, C with the padded reads.
    * - func_wns_ns, func_tns_ns
      - setup slack in the functional mode, without the shift paths into SCD pins, lockup
        latches and ``scan_out`` (empty where it was not taken apart)

@@ -10,3 +10,5 @@ r03_strip_fence,C,b0,2516 x 1163,detail_place,0.109,0.000,14.318,0.060,218,,6178
 r04_derived_outline,C,base,2516 x 1258,detail_place,0.254,0.000,15.109,0.042,31,,620485,39.9,
 r04_derived_outline,C,b0,2516 x 1163,detail_place,0.323,0.000,14.536,0.064,163,,617513,46.8,
 r05_density_070,C,b0,2516 x 1163,detail_place,0.018,0.000,13.752,0.062,94,,614429,46.6,placement density 0.70
+r07_scan_constraints,C2,base,2516 x 1258,detail_place,0.384,0.000,16.253,0.077,20,,620175,39.9,lockup hops bounded; reads padded
+r07_scan_constraints,C2,b0,2516 x 1163,detail_place,0.087,0.000,15.364,0.021,365,,618573,46.9,lockup hops bounded; reads padded
