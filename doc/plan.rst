@@ -1,0 +1,277 @@
+Benitoite-FPD plan
+==================
+
+Benitoite-FPD (``sts_fpv``) is the STS first-path verifier of the UWB
+secure-ranging transceiver. It sits between the demodulator and the ranging
+controller, correlates each packet's scrambled timestamp sequence (STS)
+against the received chip samples, builds one channel impulse response (CIR)
+for each of eight key-derived subsets, finds the first path, checks it for
+consistency and sends a 64-bit result to the controller. It is closed in
+sky130 with the sky130hd cells and eight ``sky130_sram_1kbyte_1rw1r_32x256_8``
+banks at 83.2 MHz, and closed a second time from the same frozen netlist in
+an outline that is shorter at the north.
+
+What is seen at the ports and registers is specified in
+:doc:`interface`. This document is the implementation plan: the data flow
+and its pipeline, the memories, the clocks, the floorplan, the power grid
+and the clock tree, with the main sizes and margins derived.
+
+Targets
+-------
+
+The targets are the specification's and hold for both outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - core clock ``clk``
+     - 12.019 ns (83.2 MHz) at ss, 1.60 V, 100 C with 5% OCV, 0.36 ns
+       setup and 0.05 ns hold uncertainty; hold also at ff
+   * - APB clock ``pclk``
+     - 20 ns, asynchronous to ``clk``, 0.6 ns setup uncertainty
+   * - modes
+     - ``func``, and ``shift`` at 25 MHz on both clocks in eight chains
+   * - port budgets
+     - 5.0 ns in on ``smp_``, 5.4 ns in and out on ``sts_``, 6.6 ns on
+       ``res_``, 8.0 ns on ``apb_`` (``pclk``), 10 ns on every port in
+       ``shift``; driver ``sky130_fd_sc_hd__buf_4``, load 20 fF
+   * - insertion delay
+     - at most 3.5 ns on ``clk`` at every flip-flop and bank pin, every
+       corner
+   * - outline
+     - 2:1, long side north, 40% utilization (base); the next stepping
+       gives up a north band of 15% of the base's free area (47%)
+   * - layers
+     - signals on met1 to met4, met5 is the chip's power grid
+   * - static IR drop
+     - at most 3% per rail with 4 mW for each bank
+   * - result latency
+     - at most 480 cycles from the beat of the last pulse to ``res_valid``
+
+Size
+----
+
+The tap count sets most of the size. The first synthesis of the whole
+RTL (slow corner, every register kept, before scan) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - cells
+     - flip-flops
+     - standard-cell area (um2)
+   * - 128
+     - 46,149
+     - 15,017
+     - 541,000
+   * - 96
+     - 39,361
+     - 12,540
+     - 454,100
+
+Each step of 8 taps moves the count by about 1,700 cells. The plan's
+estimate of 38,000 lies below the accepted range, and 96 taps comes
+nearest to it, so the block is built with ``TAPS = 96`` (``Q = 24`` taps a
+bank, a delay line of 17 beats). The search side came out larger than
+planned (about 14,600 cells against 10,400), mostly the floor pass's
+pipelines and the stored magnitudes.
+
+Data flow
+---------
+
+The west port delivers one beat of six chips in every cycle. A beat enters
+an input register and then a delay line of ``ceil((TAPS+4)/6)`` beat
+registers (22 at 128 taps, 132 chips), which shifts every cycle. Pulses lie
+eight chips apart, so a pulse's chip falls on lane 0, 2 or 4, and three
+pulses complete their windows in every four beats. The start mark travels
+with its beat, so the pulse sequencer works in sample time: when pulse p's
+beat reaches the end of the delay line, the whole window of chips 8p to
+8p+TAPS-1 is held, at offsets of 0, 2 or 4 chips from the oldest beat.
+
+The north port feeds a 16-byte queue. The sequencer reads a group's header
+and four polarity bytes ahead of use, checks the framing, and broadcasts
+each pulse's polarity, lane and group-start to the tap array. The broadcast
+is registered once for every eight taps, since one register a quarter left
+the tap adders 1.6 ns short in the synthesis estimate, and the sequencer
+reads the start mark two beats ahead of the oldest beat to make up for the
+stages.
+
+Each tap selects its chip by the lane (a 3:1 multiplexer on 6-bit I and Q),
+adds or subtracts it into 12-bit I and Q accumulators, and loads instead of
+adding on the first pulse of a group. After the 32nd pulse the accumulators
+move into a shadow pair in one cycle. Each quarter's shadow unloads one tap
+per cycle into that quarter's dump lane, which reads the old CIR word on
+port 1, captures it at the rising edge after the falling edge that delivers
+it, adds with saturation in the next cycle and writes from a register on
+port 0. A lane touches an address once per dump and the next dump starts no
+sooner than 42 cycles later, so a lane pipeline shorter than 32 cycles has
+no read-after-write hazard.
+
+At the end of a packet the set is handed to the search side when that side
+has released the other set. The search reads both ports of the set's four
+banks for TAPS cycles (the floor pass), forms the subset and combined
+magnitudes, the floor sums and the peak, and keeps every tap's combined
+magnitude in registers beside its column. It then forms the threshold
+products, lists the candidates from tap 0 up to the peak, and verifies them
+earliest first with four cycles of bank reads each. The result enters a
+two-entry queue, and the set is released.
+
+Cycle budget
+~~~~~~~~~~~~
+
+Result latency is counted from the beat that carries the last pulse's chip
+to ``res_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - last window completes (127 chips), select and add
+     - 24
+   * - last dump, 32 taps per lane, with the lane's pipeline
+     - 38
+   * - hand-over
+     - 2
+   * - floor pass, both ports of four banks (TAPS cycles), with pipeline
+     - 140
+   * - threshold products
+     - 8
+   * - candidate search over at most 128 stored taps
+     - 130
+   * - verifier, at most 8 candidates of 4 cycles, with pipeline
+     - 56
+   * - result into the queue
+     - 2
+   * - total, against the limit of 480
+     - 400
+
+The workload run of the testbench measures the figure on the RTL.
+
+Memories
+--------
+
+Set 0 is banks 0 to 3 and set 1 is banks 4 to 7. Bank q of a set holds taps
+Qq to Qq+Q-1 (``Q = TAPS/4``) of all eight subsets at address
+``{subset, tap - Qq}``, a 3-bit subset above a 5-bit offset, so below 128
+taps the top 32-Q words of each subset's block are unused.
+Port 0 (read-write) carries the lane's writes, half of the search reads and
+APB readback; port 1 (read-only) carries the lane's reads and the other
+half of the search reads. No port reads and writes one address in the same
+cycle.
+
+The banks have a typical view only. Their read data appears after the
+falling edge, so every read is captured in a register beside the bank's
+pins at the next rising edge, and every bank input is driven straight from
+a register beside the pins. Figures that rest on the banks' typical view
+are estimates.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` clocks the whole block except the APB slave. The APB slave runs on
+``pclk`` and reaches the registers through a four-phase handshake with
+two-flip-flop synchronizers, the address, data and direction held stable
+while the request is high. These registers have no reset, so a write in
+flight when ``presetn`` falls takes effect completely or not at all. The
+APB side sees the core reset through a flag that is set asynchronously and
+passes through two ``pclk`` flip-flops before any APB logic uses it, so a
+core reset shorter than a ``pclk`` period still ends the transfer with an
+error. The core's request synchronizer resets to 1, so a request left high
+across a core reset is not taken as a new one.
+
+Integrated clock gates (``sky130_fd_sc_hd__sdlclkp``) stop the tap array,
+the shadows and the search registers between packets, with ``test_mode`` on
+their test enable. ``test_mode`` also bypasses both reset synchronizers.
+
+In ``shift`` both clocks come from the tester at 25 MHz in phase. A chain
+that passes from one clock to the other does so through a lockup latch, and
+no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The banks take 8 x 479.78 x 397.5 um = 1,525,700 um2. Utilization is the
+standard-cell area (taps and clock tree in, fill and decap out) over the
+core area minus the bank area. The floorplan derives the outline from the
+netlist it places:
+
+- The netlist at 96 taps holds 463,200 um2 of cells, and the scan twins of
+  its flip-flops add 78,900 um2.
+- Taps and placement buffers added 15% in the placement runs, which gives
+  623,500 um2 to place.
+- At 40% that needs a free area of 1,558,600 um2 and a core of
+  3,084,300 um2, so a 2:1 die of 2,516 x 1,258 um with the core 10.12 um
+  inside the west and east edges and 10.88 um inside the north and south
+  edges, on the row and site grid. Its free area is 1,555,900 um2.
+
+The plan's first outline of 2,440 x 1,220 um held the first netlist at 128
+taps at 53% and is not used. The outline is frozen with the RTL.
+
+The next stepping gives up a full-width north band of 15% of the base's free
+area, 233,400 um2 or 93.5 um at a core width of 2,495.5 um, rounded up to 35
+rows (95.2 um). The smaller die is 2,516 x 1,162.8 um, and with the same
+cells its utilization becomes 40% / 0.85 = 47.1% (46.9% measured in run
+r07).
+
+Placement
+~~~~~~~~~
+
+The banks stand in two rows of four: set 0 along the north edge and set 1
+along the south edge, each bank of set 0 above the bank of set 1 with the
+same taps, port 0 facing the middle band. A strip of about 20 um of rows
+lies between each bank's outer edge and the core edge, for port 1's capture
+registers and pin drivers. The tap array runs west to east along the middle
+band between the rows, each quarter under its two banks, with the delay line
+in tap order, so every select is local. Each quarter's dump lane lies
+between the tap array and its two banks. The columns start 30 um from the
+west core edge, with 60 um side channels and a centre channel of 120 um
+between bank edges, which leaves an east end of 306 um in the derived
+outline for the floor sums, the candidate search, the verifier and the
+result queue beside the result pins. Each column's part of the floor pass
+lies beside the column.
+
+Keep-outs of 10 um surround the banks, and channels narrower than 60 um
+between keep-outs (the two side channels, 40 um) get soft placement
+blockages. The centre channel, 100 um between keep-outs, stays open for the
+clock trunk and the logic of the north and south pins.
+
+Pins
+~~~~
+
+``clk``, ``pclk``, the resets, APB and scan pins lie on the south edge in
+front of the centre channel, the STS pins on the north edge in front of the
+centre channel. The west pins enter the middle band at the head of the delay
+line and the result pins leave the east end. West and east pins keep to the
+lower 85% of their edges, so they keep their coordinates in the smaller
+outline. In the smaller outline the north pins move down with the edge,
+keeping their x and order.
+
+Power grid
+~~~~~~~~~~
+
+Rails run on met1. Straps on met4 run north to south in the channels
+between the banks, and straps on met5 run west to east across the whole
+block as its supply pins, since met5 is the chip's grid. The bank's LEF
+obstructs met1 to met4 over almost all of its area, so over a bank only
+met5 passes, and it drops by via4 onto the bank's met4 supply stripes at its
+east and west edges.
+
+The block is one level, so the whole IR-drop limit of 3% (54 mV of 1.8 V
+at the typical corner) is its own, measured from the met5 pins.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the south edge in front of the centre channel. A trunk
+runs up the centre channel and then east and west along the middle band,
+with branches down the channels to the banks, built from large buffers on
+double-width wires. Insertion delay is at most 3.5 ns at every flip-flop and
+bank pin at every corner, and no core flip-flop stands in the die's far
+corners.
