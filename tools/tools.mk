@@ -57,3 +57,6 @@ tools-check:
 	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	  echo "tools: $$($$tool --version 2>&1 | head -1)"; \
 	done
+
+# Testbench runs in the simulator
+SIM_BENCH ?= $(SIM_RUN) --timescale 1ns/1ps --top
