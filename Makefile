@@ -14,15 +14,21 @@ VARIANT ?= base
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 SHIFT_SDC ?= constraints/shift.sdc
 BANK_VIEW ?= build/flow/views/$(SRAM_NAME)_TT_1p8V_25C.lib
+BANK_ABSTRACT ?= build/flow/views/$(SRAM_NAME)_antenna.lef
 FLOW_SCRIPTS = flow/settings.tcl flow/variant/%.tcl
 FLOW_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) $(BANK_VIEW)
-STAGES = floorplan pdn scan_swap global_place scan_stitch detail_place
+STAGES = floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route finish
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
-.PHONY: all $(STAGES) place place-both flow-ci check-floorplan check-floorplan-faults placement-image flow-clean FORCE
+.PHONY: all $(STAGES) place place-both route final gds flow-ci check-floorplan check-floorplan-faults placement-image flow-clean FORCE
+.PHONY: check-clock-tree check-clock-tree-faults layout-image
 
-floorplan pdn scan_swap global_place scan_stitch detail_place: %: build/flow/$(VARIANT)/%.odb
+$(STAGES): %: build/flow/$(VARIANT)/%.odb
 place: detail_place
+route: detail_route
+final: finish
+gds: build/flow/$(VARIANT)/final.gds
 place-both:
 	$(MAKE) place VARIANT=base
 	$(MAKE) place VARIANT=b0
@@ -30,6 +36,10 @@ place-both:
 # Bank timing view for the flow
 $(BANK_VIEW): scripts/bank_lib.sh $(SRAM_LIB)
 	bash scripts/bank_lib.sh $(SRAM_LIB) $@
+
+# Bank abstract with antenna values for routing
+$(BANK_ABSTRACT): scripts/bank_lef.sh $(SRAM_LEF)
+	bash scripts/bank_lef.sh $(SRAM_LEF) $@
 
 # Stage rules
 # Run a stage again only when the content of an input changes. The digest
@@ -44,14 +54,14 @@ build/flow/%/$(1).odb: build/flow/%/$(1).sum
 	@echo "flow: $$* $(1), $(FLOW_THREADS) threads"
 	@start=$$$$(date +%s); \
 	RESULTS_DIR=build/flow/$$* FLOW_VARIANT=$$* NUM_CORES=$(FLOW_THREADS) \
-	NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) SRAM_LIB=$(BANK_VIEW) \
+	NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) SRAM_LIB=$(BANK_VIEW) SRAM_LEF=$(BANK_ABSTRACT) \
 	$$(PNR) flow/$(1).tcl > build/flow/$$*/$(1).log 2>&1 \
 	  || { tail -20 build/flow/$$*/$(1).log; echo "flow: $$* $(1) failed, see build/flow/$$*/$(1).log"; exit 1; }; \
 	grep -h "^$(1):" build/flow/$$*/$(1).log | grep -v "worst\|paths" || true; \
 	echo "flow: $$* $(1) done in $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-build/flow/%.odb check-floorplan-faults: THREADS = $(FLOW_THREADS)
+build/flow/%.odb check-floorplan-faults check-clock-tree check-clock-tree-faults: THREADS = $(FLOW_THREADS)
 
 $(eval $(call flow_stage,floorplan,$(FLOW_NETLIST)))
 $(eval $(call flow_stage,pdn,build/flow/%/floorplan.odb))
@@ -59,6 +69,23 @@ $(eval $(call flow_stage,scan_swap,build/flow/%/pdn.odb))
 $(eval $(call flow_stage,global_place,build/flow/%/scan_swap.odb))
 $(eval $(call flow_stage,scan_stitch,build/flow/%/global_place.odb))
 $(eval $(call flow_stage,detail_place,build/flow/%/scan_stitch.odb))
+$(eval $(call flow_stage,cts,build/flow/%/detail_place.odb))
+$(eval $(call flow_stage,global_route,build/flow/%/cts.odb scripts/stage_timing.tcl $(BANK_ABSTRACT)))
+$(eval $(call flow_stage,detail_route,build/flow/%/global_route.odb scripts/stage_timing.tcl))
+$(eval $(call flow_stage,finish,build/flow/%/detail_route.odb))
+
+# GDS of the final layout
+# Pin shapes of the ports are copied onto the drawing datatype, where the
+# wires of the chip's top end on them.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+SRAM_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
+
+build/flow/%/final.gds: build/flow/%/final.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py build/flow/$*/final.def $@ --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) \
+	  --cells $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds --cells $(SRAM_GDS) > build/flow/$*/gds.log 2>&1 \
+	  || { cat build/flow/$*/gds.log; exit 1; }
+	@cat build/flow/$*/gds.log
 
 .SECONDARY:
 
@@ -84,8 +111,40 @@ check-floorplan-faults: build/flow/base/detail_place.odb
 	if [ $$missing -ne 0 ]; then exit 1; fi; \
 	echo "check: every planted fault was found"
 
+# Clock tree check
+check-clock-tree: build/flow/$(VARIANT)/final.odb
+	scripts/check_clock_tree build/flow/$(VARIANT)/final.def --timer "$(PNR)"
+
+# The check must fail on a tree with known faults
+check-clock-tree-faults: build/flow/base/cts.odb
+	@echo "check: applying tests/cases/clock_tree_faults.tcl to the base clock tree"
+	rm -f build/flow/base/clock_faults.def
+	RESULTS_DIR=build/flow/base FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
+	NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) SRAM_LIB=$(BANK_VIEW) SRAM_LEF=$(BANK_ABSTRACT) \
+	$(PNR) tests/cases/clock_tree_faults.tcl > build/flow/base/clock_faults.log 2>&1
+	@status=0; scripts/check_clock_tree build/flow/base/clock_faults.def --timer "$(PNR)" \
+	  > build/flow/base/clock_faults.check || status=$$?; \
+	cat build/flow/base/clock_faults.check; \
+	if [ $$status -ne 1 ]; then echo "check: expected exit 1, got $$status"; exit 1; fi; \
+	for label in "ss_100C_1v60 insertion delay" "ss_100C_1v60 skew" "no flop within"; do \
+	  grep -q "FAIL $$label" build/flow/base/clock_faults.check || { echo "check: no failure for '$$label'"; exit 1; }; \
+	done; \
+	echo "check: every planted clock fault was found"
+
+# Picture of the routed layout
+layout-image: doc/images/layout.png
+
+doc/images/layout.png: build/flow/base/final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/flow/base/final.def IMAGE_FILE=$@ \
+	$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > build/flow/base/layout_image.log 2>&1
+	@echo "flow: wrote $@"
+
 # Base outline for CI
 flow-ci: check-floorplan check-floorplan-faults
+
+# Routed base for the full run
+check-route: check-clock-tree check-clock-tree-faults
 
 # Picture of the placement
 placement-image: doc/images/placement.png
@@ -120,9 +179,9 @@ check-place:
 	$(MAKE) check-floorplan VARIANT=b0
 
 check-equivalence: build/flow/base/detail_place.odb
-	$(MAKE) eqcheck NETLIST=build/flow/base/detail_place.v EQ_DIR=$(CI_DIR)/equivalence
+	$(MAKE) equivalence NETLIST=build/flow/base/detail_place.v EQ_DIR=$(CI_DIR)/equivalence
 
-check-early: build/flow/base/detail_place.odb build/flow/b0/detail_place.odb
+check-early: build/flow/base/detail_place.odb build/flow/b0/detail_place.odb $(BANK_ABSTRACT)
 	signoff run signoff/sts_fpv.toml --early build/flow/base/detail_place.def --out $(CI_DIR)/early-base
 	signoff run signoff/sts_fpv_b0.toml --early build/flow/b0/detail_place.def --out $(CI_DIR)/early-b0
 

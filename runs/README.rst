@@ -1,9 +1,12 @@
-Placement runs
-==============
+Layout runs
+===========
 
 ``runs.csv`` holds one row for each outline of each run that decided something, and each
-run has a record beside it. Every run went to detailed placement with ideal clocks at
-``ss_100C_1v60`` (setup) and ``ff_n40C_1v95`` (hold), 5% OCV and 8 threads.
+run has a record beside it. Runs r00 to r07 went to detailed placement with ideal clocks,
+and later runs through the clock tree and routing with propagated clocks, a row for each
+stage. Timing is taken at ``ss_100C_1v60`` (setup) and ``ff_n40C_1v95`` (hold) with 5% OCV
+on 8 threads, on placement estimates up to the tree, global routes at ``global_route`` and
+extracted wires at ``detail_route``.
 
 .. list-table::
    :header-rows: 1
@@ -19,9 +22,10 @@ run has a record beside it. Every run went to detailed placement with ideal cloc
    * - shift_wns_ns, ff_hold_ns
      - setup slack in the shift mode, and hold slack of the functional mode at the fast corner
    * - overflow_gcells
-     - global routing cells over the capacity less the 20% adjustment (empty where the
-       estimate was not run); every such cell still had free tracks
+     - at placement, global routing cells over the capacity less the 20% adjustment; at
+       routing, routing cell edges over the global routing stage's own cut capacity (empty
+       where no estimate was run). Every such cell or edge still had free tracks
    * - drc
-     - empty: no run has been routed
+     - markers left by the detailed router (empty where the run was not routed)
    * - cell_area_um2, utilization_pct
      - placed standard cells, taps included, and their share of the core less the banks

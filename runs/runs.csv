@@ -12,3 +12,12 @@ r04_derived_outline,C,b0,2516 x 1163,detail_place,0.323,0.000,14.536,0.064,163,,
 r05_density_070,C,b0,2516 x 1163,detail_place,0.018,0.000,13.752,0.062,94,,614429,46.6,placement density 0.70
 r07_scan_constraints,C2,base,2516 x 1258,detail_place,0.384,0.000,16.253,0.077,20,,620175,39.9,lockup hops bounded; reads padded
 r07_scan_constraints,C2,b0,2516 x 1163,detail_place,0.087,0.000,15.364,0.021,365,,618573,46.9,lockup hops bounded; reads padded
+r08_clock_tree,C,base,2516 x 1258,detail_route,0.551,0.000,12.322,0.106,,0,,,tree builder alone with a 0.15 ns skew bound; ss insertion 4.449 ns
+r08_clock_tree,C,base,2516 x 1258,detail_route,0.729,0.000,13.156,0.087,,0,,,hand trunk with a 0.10 ns skew bound below it; ss insertion 3.709 ns
+r08_clock_tree,C,base,2516 x 1258,detail_route,0.605,0.000,13.480,0.092,763,0,660066,42.4,hand trunk kept; ss insertion 3.330 ns
+r09_route_base,C,base,2516 x 1258,cts,0.359,0.000,12.985,0.094,,,,,
+r09_route_base,C,base,2516 x 1258,global_route,0.616,0.000,13.419,0.100,763,,,,
+r09_route_base,C,base,2516 x 1258,detail_route,0.605,0.000,13.480,0.092,763,0,660066,42.4,ss insertion 3.330 ns
+r10_route_b0,C,b0,2516 x 1163,cts,0.682,0.000,13.114,0.098,,,,,
+r10_route_b0,C,b0,2516 x 1163,global_route,0.284,0.000,12.435,0.100,4899,,,,
+r10_route_b0,C,b0,2516 x 1163,detail_route,0.392,0.000,12.590,0.075,4899,0,674736,51.2,ss insertion 3.468 ns; 227 flops in the north-west corner

@@ -1,0 +1,47 @@
+# Clock arrival at every sink
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+read_lef $::env(BANK_LEF)
+read_liberty $::env(CELL_LIB)
+read_liberty $::env(BANK_LIB)
+read_def $::env(DEF_FILE)
+
+# Time the functional mode with the port budgets that follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Extract routed wires, or estimate them from the placement
+source $platform_dir/setRC.tcl
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts "clock_arrivals: extracting the routed wires"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(SPEF_FILE)
+  read_spef $::env(SPEF_FILE)
+} else {
+  puts "clock_arrivals: estimating wires from the placement"
+  estimate_parasitics -placement
+}
+
+# Print the latest and earliest rising arrival at each sink
+set bank_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $::env(BANK_MASTER)" *] -filter "name =~ clk*"]
+set count 0
+foreach pin [concat [all_registers -clock_pins] $bank_clocks] {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] == 0} continue
+  set cell [get_property [get_property $pin instance] ref_name]
+  puts [format "sink %s %s %s %.4f %.4f" [get_full_name $pin] [get_full_name [lindex $clocks 0]] $cell \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  incr count
+}
+puts "clock_arrivals: $count sinks"

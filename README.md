@@ -46,7 +46,7 @@ mutant checks, synthesizes, places both outlines with their floorplan
 checks, proves the placed netlist equal to the RTL and runs the early
 sign-off of both outlines. Other targets: `make synth`, `make place
 VARIANT=base|b0`, `make bench` (all testbench runs in Verilator),
-`make bench-taps128` (model and bench at 128 taps), `make eqcheck
+`make bench-taps128` (model and bench at 128 taps), `make equivalence
 NETLIST=...`.
 
 `build/` holds every generated file and is never committed.
