@@ -208,6 +208,25 @@ foreach inst $banks {
   }
 }
 
+# Block the west margin
+# The strip between the west core edge and the first bank of each row is
+# narrower than a channel, and flip-flops packed there sit in the die's far
+# corners, away from the clock trunk.
+foreach inst $banks {
+  set box [$inst getBBox]
+  set westmost 1
+  foreach other $banks {
+    set obox [$other getBBox]
+    if {[$obox yMin] == [$box yMin] && [$obox xMin] < [$box xMin]} {
+      set westmost 0
+    }
+  }
+  if {!$westmost} continue
+  set right [expr {[$box xMin] / 1000.0 - $bank_keepout}]
+  create_blockage -soft -region [list $core_x0 [expr {[$box yMin] / 1000.0}] $right [expr {[$box yMax] / 1000.0}]]
+  puts [format "floorplan: soft blockage in the %.2f um west margin beside %s" [expr {$right - $core_x0}] [$inst getName]]
+}
+
 # Insert tap cells
 tapcell -distance $tap_distance -tapcell_master $tap_master
 
