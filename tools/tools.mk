@@ -60,3 +60,6 @@ tools-check:
 
 # Testbench runs in the simulator
 SIM_BENCH ?= $(SIM_RUN) --timescale 1ns/1ps --top
+
+# Netlist runs in the simulator, from unknown state with the cells' timing off
+SIM_NETLIST ?= $(SIM_RUN) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify --top
