@@ -186,3 +186,53 @@ check-early: build/flow/base/detail_place.odb build/flow/b0/detail_place.odb $(B
 	signoff run signoff/sts_fpv_b0.toml --early build/flow/b0/detail_place.def --out $(CI_DIR)/early-b0
 
 FORCE:
+
+# Own netlist checks
+# Scan shift through every chain and a four-state reset, on the final netlist
+# with the kit's cell models. They run in the full sign-off run, not in CI.
+NETLIST_CHECK_DIR ?= build/netlist
+NETLIST_FAULT_DIR = $(NETLIST_CHECK_DIR)/faults
+NETLIST_CHECK_ARGS = --simulator "$(SIM_NETLIST)" --cells "$(CELL_MODELS)" --bank-model tb/sram_model.sv
+
+.PHONY: check-netlist check-scan check-scan-faults check-reset-x check-reset-x-faults
+
+check-netlist:
+	$(MAKE) check-scan VARIANT=base
+	$(MAKE) check-scan-faults
+	$(MAKE) check-reset-x VARIANT=base
+	$(MAKE) check-reset-x-faults
+	$(MAKE) check-scan VARIANT=b0
+	$(MAKE) check-reset-x VARIANT=b0
+
+check-scan: build/flow/$(VARIANT)/final.v
+	scripts/check_scan_shift $< --stitch-log build/flow/$(VARIANT)/scan_stitch.log \
+	  $(NETLIST_CHECK_ARGS) --work $(NETLIST_CHECK_DIR)/$(VARIANT)
+
+check-reset-x: build/flow/$(VARIANT)/final.v
+	scripts/check_reset_x $< $(NETLIST_CHECK_ARGS) --work $(NETLIST_CHECK_DIR)/$(VARIANT)
+
+# The scan check must fail on a chain with two shift inputs swapped
+check-scan-faults: build/flow/base/final.v
+	@mkdir -p $(NETLIST_FAULT_DIR)
+	tests/cases/netlist_faults.py scan-break $< $(NETLIST_FAULT_DIR)/scan_break.v \
+	  | tee $(NETLIST_FAULT_DIR)/scan_break.log
+	@status=0; scripts/check_scan_shift $(NETLIST_FAULT_DIR)/scan_break.v --stitch-log build/flow/base/scan_stitch.log \
+	  $(NETLIST_CHECK_ARGS) --work $(NETLIST_FAULT_DIR) > $(NETLIST_FAULT_DIR)/scan_break.check || status=$$?; \
+	cat $(NETLIST_FAULT_DIR)/scan_break.check; \
+	if [ $$status -ne 1 ]; then echo "check: expected exit 1, got $$status"; exit 1; fi; \
+	broken=$$(sed -n 's/.*chain \([0-9]*\) should measure \([0-9]*\)$$/chain \1 length \2/p' $(NETLIST_FAULT_DIR)/scan_break.log); \
+	grep -q "FAIL $$broken " $(NETLIST_FAULT_DIR)/scan_break.check || { echo "check: no failure for '$$broken'"; exit 1; }; \
+	if [ $$(grep -c FAIL $(NETLIST_FAULT_DIR)/scan_break.check) -ne 1 ]; then echo "check: an unbroken chain failed"; exit 1; fi; \
+	echo "check: the broken chain was found"
+
+# The reset check must fail when the flop behind res_valid has no reset
+check-reset-x-faults: build/flow/base/final.v
+	@mkdir -p $(NETLIST_FAULT_DIR)
+	tests/cases/netlist_faults.py reset-tie --output res_valid $< $(NETLIST_FAULT_DIR)/reset_tie.v
+	@status=0; scripts/check_reset_x $(NETLIST_FAULT_DIR)/reset_tie.v $(NETLIST_CHECK_ARGS) --work $(NETLIST_FAULT_DIR) \
+	  > $(NETLIST_FAULT_DIR)/reset_tie.check || status=$$?; \
+	cat $(NETLIST_FAULT_DIR)/reset_tie.check; \
+	if [ $$status -ne 1 ]; then echo "check: expected exit 1, got $$status"; exit 1; fi; \
+	grep -q "FAIL res_valid is x after reset" $(NETLIST_FAULT_DIR)/reset_tie.check \
+	  || { echo "check: no failure for res_valid"; exit 1; }; \
+	echo "check: the unknown res_valid was found"
