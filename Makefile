@@ -236,3 +236,19 @@ check-reset-x-faults: build/flow/base/final.v
 	grep -q "FAIL res_valid is x after reset" $(NETLIST_FAULT_DIR)/reset_tie.check \
 	  || { echo "check: no failure for res_valid"; exit 1; }; \
 	echo "check: the unknown res_valid was found"
+
+# Sign-off
+# Rebuild both outlines to GDS, run the project's own layout and netlist
+# checks, then the sign-off command on each outline.
+SIGNOFF_DIR ?= build/signoff
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) final gds VARIANT=base
+	$(MAKE) final gds VARIANT=b0
+	$(MAKE) check-route
+	$(MAKE) check-clock-tree VARIANT=b0
+	$(MAKE) check-netlist
+	signoff run signoff/sts_fpv.toml --out $(SIGNOFF_DIR)/sts_fpv
+	signoff run signoff/sts_fpv_b0.toml --out $(SIGNOFF_DIR)/sts_fpv_b0

@@ -230,11 +230,12 @@ foreach inst $banks {
 # Block the corners of the east end
 # Flip-flops packed into the far corners stretch the clock tree past its
 # insertion-delay budget. The west corners hold banks already.
-set corner_size 100.0
-foreach {y0 y1} [list $core_y0 $corner_size [expr {$die_height - $corner_size}] $core_y1] {
-  set x0 [expr {$die_width - $corner_size}]
-  create_blockage -soft -region [list $x0 $y0 $core_x1 $y1]
-  puts [format "floorplan: soft blockage in the east-end corner %.2f %.2f %.2f %.2f" $x0 $y0 $core_x1 $y1]
+if {$east_corner_blockage > 0} {
+  foreach {y0 y1} [list $core_y0 $east_corner_blockage [expr {$die_height - $east_corner_blockage}] $core_y1] {
+    set x0 [expr {$die_width - $east_corner_blockage}]
+    create_blockage -soft -region [list $x0 $y0 $core_x1 $y1]
+    puts [format "floorplan: soft blockage in the east-end corner %.2f %.2f %.2f %.2f" $x0 $y0 $core_x1 $y1]
+  }
 }
 
 # Insert tap cells

@@ -21,3 +21,8 @@ r09_route_base,C,base,2516 x 1258,detail_route,0.605,0.000,13.480,0.092,763,0,66
 r10_route_b0,C,b0,2516 x 1163,cts,0.682,0.000,13.114,0.098,,,,,
 r10_route_b0,C,b0,2516 x 1163,global_route,0.284,0.000,12.435,0.100,4899,,,,
 r10_route_b0,C,b0,2516 x 1163,detail_route,0.392,0.000,12.590,0.075,4899,0,674736,51.2,ss insertion 3.468 ns; 227 flops in the north-west corner
+r12_west_margin,C2,base,2516 x 1258,detail_route,0.936,0.000,14.427,0.095,,0,,,west margin blocked
+r12_west_margin,C2,b0,2516 x 1163,detail_route,0.067,0.000,11.354,0.102,,0,,,west margin blocked; 235 flops in the north-east corner
+r13_east_corners,C2,b0,2516 x 1163,detail_route,0.100,0.000,12.572,0.091,,0,,,east-end corners blocked
+r13_east_corners,C2,base,2516 x 1258,detail_route,0.391,0.000,14.699,0.100,,0,,,east-end corners blocked; ss insertion 3.519 ns
+r14_corner_setting,C2,base,2516 x 1258,detail_route,0.936,0.000,14.427,0.095,,0,,,corners blocked in b0 only; ss insertion 3.089 ns, same layout as r12
