@@ -28,8 +28,9 @@ Both outlines were taken again from the floorplan to GDS:
      - 0
      - 0
 
-The base of this run went through the whole sign-off run (its records
-under ``signoff/``): every check passed. The smaller outline now failed
+The base of this run went through the whole sign-off run
+(``signoff/sts_fpv.txt`` in this folder): every check passed but the
+figure record, which had no recorded figures to compare with. The smaller outline now failed
 the corner rule on the other side::
 
     check_clock_tree: FAIL no flop within 100 um of a die corner outside the outer strips

@@ -40,4 +40,6 @@ The base's east end is filled to a third and never packed its corners, so
 the corner blockages are now a setting of the smaller outline alone. The
 base, rebuilt without them, gave r12's layout again (the same slack to the
 picosecond) with 3.089 ns of insertion delay and 0.946 ns of skew at ss.
-The smaller outline of this run went through the whole sign-off run.
+The smaller outline of this run went through the whole sign-off run
+(``signoff/sts_fpv_b0.txt`` in this folder): every check passed but the
+figure record, as for the base.

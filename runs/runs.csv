@@ -26,3 +26,4 @@ r12_west_margin,C2,b0,2516 x 1163,detail_route,0.067,0.000,11.354,0.102,,0,,,wes
 r13_east_corners,C2,b0,2516 x 1163,detail_route,0.100,0.000,12.572,0.091,,0,,,east-end corners blocked
 r13_east_corners,C2,base,2516 x 1258,detail_route,0.391,0.000,14.699,0.100,,0,,,east-end corners blocked; ss insertion 3.519 ns
 r14_corner_setting,C2,base,2516 x 1258,detail_route,0.936,0.000,14.427,0.095,,0,,,corners blocked in b0 only; ss insertion 3.089 ns, same layout as r12
+r14_corner_setting,C2,b0,2516 x 1163,detail_route,0.100,0.000,12.572,0.091,,0,,,corners blocked in b0 only; same figures as r13

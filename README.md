@@ -12,32 +12,33 @@ stepping's shorter outline from the same netlist.
 ![Routed base outline](doc/images/layout.png)
 
 The design is **not signed off**. Both outlines are routed to GDS. The
-last whole sign-off run of the base passed every check but `record`, which
-failed because no figures had been recorded yet; they are now recorded in
-`runs/signoff.csv`, and a whole run at this commit has not been made. The
-RTL is not frozen yet. See "Open items" below.
+last whole sign-off run of each outline passed every check but `record`,
+which failed because no figures had been recorded yet; they are now
+recorded in `runs/signoff.csv`, and a whole run at this commit has not been
+made. The RTL is not frozen yet. See "Open items" below.
 
 ## Targets and results
 
 Figures come from the runs named beside them (records in `runs/`). Base
 figures come from the whole sign-off run of run r12's layout (commit
-4669c4d, excerpt in `runs/signoff/sts_fpv.txt`), which this commit rebuilds
-to the same slack (r14). Smaller-outline figures come from run r13. Paths
+4669c4d, excerpt in `runs/signoff/sts_fpv.txt`), and smaller-outline figures
+from the whole run of run r13's layout (`runs/signoff/sts_fpv_b0.txt`); this
+commit rebuilds both layouts to the same slack (r14). Paths
 through the banks rest on their typical-only timing view and are estimates.
 
 | target | specification | base | smaller outline | run |
 |---|---|---|---|---|
-| core clock, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.019 ns | setup slack +0.907 ns | +0.100 ns (flow) | sign-off; r13 |
-| hold at ff_n40C_1v95 | >= 0 | +0.098 ns | +0.091 ns (flow) | sign-off; r13 |
+| core clock, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.019 ns | setup slack +0.907 ns | +0.149 ns | sign-off |
+| hold at ff_n40C_1v95 | >= 0 | +0.098 ns | +0.087 ns | sign-off |
 | APB clock | 20 ns, 0.6 ns uncertainty | met (setup slack above is the worst of both) | met | sign-off |
-| scan shift, 25 MHz, eight chains | no miss | setup +14.58 ns; 8 chains of 1,575 | +12.57 ns | sign-off; r11 |
+| scan shift, 25 MHz, eight chains | no miss | setup +14.58 ns; 8 chains of 1,575 | +12.80 ns; 8 chains of 1,575 | sign-off; r11 |
 | clock insertion delay, every corner | <= 3.5 ns | 3.089 ns at ss (skew 0.946 ns) | 3.340 ns at ss (skew 0.916 ns) | check-clock-tree, r14, r13 |
-| static IR drop per rail | <= 3% | 0.04% (VPWR 0.64 mV) from ideal met5 pins | not yet run | sign-off |
+| static IR drop per rail | <= 3% | 0.04% (0.64 mV) from ideal met5 pins | 0.04% (0.64 mV) | sign-off |
 | result latency | <= 480 cycles | 310 worst, 286 in the workload | same netlist | sign-off bench |
 | cells | about 38,000, at most 76,000 | 39,243 synthesized | same netlist | sign-off size |
 | utilization | 40% base, 47% smaller | 39.9% | 46.9% | r07 (floorplan check) |
 | signals on met1 to met4 | met5 for power only | met1 to met4 | met1 to met4 | sign-off routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | not yet run | sign-off |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | sign-off |
 | coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same RTL | sign-off coverage |
 | pins on west, east, south edges | same in both outlines | | match | floorplan check |
 
@@ -67,7 +68,7 @@ taps), `make equivalence NETLIST=...`.
 ## Open items
 
 - A whole sign-off run of both outlines at this commit, with the recorded
-  figures; the smaller outline's whole run had not finished at this commit.
+  figures.
 - RTL freeze, and the hand-off views (LEF, Liberty, SPEF, SDC) from the
   Makefile.
 - Integration notes in `doc/`.
