@@ -91,7 +91,7 @@ signed off.
 | `constraints/` | the SDC of the functional and scan-shift modes |
 | `flow/` | one layout script a stage, settings and the two outlines |
 | `tools/` | the tool layer: synthesis script, make include, equivalence job |
-| `scripts/` | the floorplan, clock tree and netlist checks, and helpers |
+| `scripts/` | the floorplan, clock tree and netlist checks, and their support scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | the plan, the interface specification, the design review |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off excerpts |
