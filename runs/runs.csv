@@ -27,3 +27,6 @@ r13_east_corners,C2,b0,2516 x 1163,detail_route,0.100,0.000,12.572,0.091,,0,,,ea
 r13_east_corners,C2,base,2516 x 1258,detail_route,0.391,0.000,14.699,0.100,,0,,,east-end corners blocked; ss insertion 3.519 ns
 r14_corner_setting,C2,base,2516 x 1258,detail_route,0.936,0.000,14.427,0.095,,0,,,corners blocked in b0 only; ss insertion 3.089 ns, same layout as r12
 r14_corner_setting,C2,b0,2516 x 1163,detail_route,0.100,0.000,12.572,0.091,,0,,,corners blocked in b0 only; same figures as r13
+r15_first_signoff,C2,base,2516 x 1258,signoff,,,,,,,,,first whole run: latch, crossings, slew and port buffers failed; LVS stopped on a layout rewritten mid-run
+r12_west_margin,C2,base,2516 x 1258,signoff,0.907,0.000,14.577,0.098,,0,628436,,whole sign-off run: every check but record passed
+r13_east_corners,C2,b0,2516 x 1163,signoff,0.149,0.000,12.798,0.087,,0,654032,,whole sign-off run: every check but record passed
