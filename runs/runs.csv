@@ -30,3 +30,5 @@ r14_corner_setting,C2,b0,2516 x 1163,detail_route,0.100,0.000,12.572,0.091,,0,,,
 r15_first_signoff,C2,base,2516 x 1258,signoff,,,,,,,,,first whole run: latch, crossings, slew and port buffers failed; LVS stopped on a layout rewritten mid-run
 r12_west_margin,C2,base,2516 x 1258,signoff,0.907,0.000,14.577,0.098,,0,628436,,whole sign-off run: every check but record passed
 r13_east_corners,C2,b0,2516 x 1163,signoff,0.149,0.000,12.798,0.087,,0,654032,,whole sign-off run: every check but record passed
+r16_record_check,C2,base,2516 x 1258,signoff,0.907,0.000,,0.098,,,628436,,record check passed on 15 figures
+r16_record_check,C2,b0,2516 x 1163,signoff,0.149,0.000,,0.087,,,654032,,record check passed on 15 figures

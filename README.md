@@ -13,9 +13,10 @@ stepping's shorter outline from the same netlist.
 
 The design is **not signed off**. Both outlines are routed to GDS. The
 last whole sign-off run of each outline passed every check but `record`,
-which failed because no figures had been recorded yet; they are now
-recorded in `runs/signoff.csv`, and a whole run at this commit has not been
-made. The RTL is not frozen yet. See "Open items" below.
+which failed because no figures had been recorded yet. The figures are now
+in `runs/signoff.csv`, and the record check then passed on both outlines in
+a run of the checks that give them (r16), but no single whole run has given
+SIGNOFF PASS yet. The RTL is not frozen yet. See "Open items" below.
 
 ## Targets and results
 
