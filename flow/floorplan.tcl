@@ -42,15 +42,16 @@ if {[llength $banks] != 8} {
 
 # Size the die
 # Size a 2:1 die whose core, less the banks, holds the scan netlist at the
-# target utilization, with an allowance for taps and placement buffers.
-set placed_area [expr {($cell_area + $scan_area) * (1 + $placement_allowance)}]
+# target utilization, with the measured growth from taps, the clock tree
+# and timing repair, so that the routed layout meets it.
+set placed_area [expr {($cell_area + $scan_area) * (1 + $growth_allowance)}]
 set core_area [expr {$placed_area / $target_utilization + $bank_area}]
 set linear [expr {4 * $core_inset_y + 2 * $core_inset_x}]
 set height [expr {($linear + sqrt($linear * $linear - 8 * (4 * $core_inset_x * $core_inset_y - $core_area))) / 4}]
 set die_height [expr {ceil($height)}]
 set die_width [expr {2 * $die_height}]
 puts [format "floorplan: netlist %.0f um2, scan twins add %.0f um2, banks %.0f um2" $cell_area $scan_area $bank_area]
-puts [format "floorplan: %.0f um2 placed at %.0f%% gives a base die of %.0f x %.0f um" \
+puts [format "floorplan: %.0f um2 expected when routed, at %.0f%% gives a base die of %.0f x %.0f um" \
   $placed_area [expr {100 * $target_utilization}] $die_width $die_height]
 
 # Size the north band

@@ -29,8 +29,9 @@ set core_inset_x 10.12
 set core_inset_y 10.88
 set target_utilization 0.40
 
-# Taps and placement buffers came to 15% of the scan netlist's area.
-set placement_allowance 0.15
+# Taps, the clock tree and timing repair grew the scan netlist's area by
+# 20.2% to the routed base layout of run r14 (651,818 um2 of 542,136 um2).
+set growth_allowance 0.20
 
 set north_band_share 0.15
 set bank_west_margin 30.0
