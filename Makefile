@@ -16,18 +16,18 @@ SHIFT_SDC ?= constraints/shift.sdc
 BANK_VIEW ?= build/flow/views/$(SRAM_NAME)_TT_1p8V_25C.lib
 BANK_ABSTRACT ?= build/flow/views/$(SRAM_NAME)_antenna.lef
 FLOW_SCRIPTS = flow/settings.tcl flow/variant/%.tcl
-FLOW_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) $(BANK_VIEW)
+FLOW_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) constraints/environment.sdc $(BANK_VIEW)
 STAGES = floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route finish
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
-.PHONY: all $(STAGES) place place-both route final gds flow-ci check-floorplan check-floorplan-faults placement-image flow-clean FORCE
-.PHONY: check-clock-tree check-clock-tree-faults layout-image
+.PHONY: all $(STAGES) place place-both route final gds views flow-ci check-floorplan check-floorplan-faults placement-image flow-clean FORCE
+.PHONY: check-clock-tree check-clock-tree-faults layout-image check-pins-faults check-routed-floorplan
 
-$(STAGES): %: build/flow/$(VARIANT)/%.odb
+$(filter-out finish,$(STAGES)): %: build/flow/$(VARIANT)/%.odb
 place: detail_place
 route: detail_route
-final: finish
+finish final: build/flow/$(VARIANT)/final.odb
 gds: build/flow/$(VARIANT)/final.gds
 place-both:
 	$(MAKE) place VARIANT=base
@@ -50,7 +50,7 @@ build/flow/%/$(1).sum: flow/$(1).tcl $(FLOW_SCRIPTS) $(FLOW_INPUTS) $(2) FORCE
 	@md5sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-build/flow/%/$(1).odb: build/flow/%/$(1).sum
+build/flow/%/$(if $(3),$(3),$(1)).odb: build/flow/%/$(1).sum
 	@echo "flow: $$* $(1), $(FLOW_THREADS) threads"
 	@start=$$$$(date +%s); \
 	RESULTS_DIR=build/flow/$$* FLOW_VARIANT=$$* NUM_CORES=$(FLOW_THREADS) \
@@ -72,7 +72,7 @@ $(eval $(call flow_stage,detail_place,build/flow/%/scan_stitch.odb))
 $(eval $(call flow_stage,cts,build/flow/%/detail_place.odb))
 $(eval $(call flow_stage,global_route,build/flow/%/cts.odb scripts/stage_timing.tcl $(BANK_ABSTRACT)))
 $(eval $(call flow_stage,detail_route,build/flow/%/global_route.odb scripts/stage_timing.tcl))
-$(eval $(call flow_stage,finish,build/flow/%/detail_route.odb))
+$(eval $(call flow_stage,finish,build/flow/%/detail_route.odb,final))
 
 # GDS of the final layout
 # Pin shapes of the ports are copied onto the drawing datatype, where the
@@ -88,6 +88,30 @@ build/flow/%/final.gds: build/flow/%/final.odb scripts/stream_gds.py
 	@cat build/flow/$*/gds.log
 
 .SECONDARY:
+
+# Hand-off views
+# The abstract, netlists, parasitics and resolved constraints come from one
+# session; each corner's timing view from a session of its own.
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_INPUTS = flow/views.tcl flow/settings.tcl flow/variant/%.tcl $(FLOW_INPUTS)
+VIEW_RUN = RESULTS_DIR=build/flow/$* FLOW_VARIANT=$* NUM_CORES=$(FLOW_THREADS) VIEW_DIR=build/views/$* \
+	NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) SRAM_LIB=$(BANK_VIEW) SRAM_LEF=$(BANK_ABSTRACT)
+
+views: build/views/$(VARIANT)/sts_fpv.lef $(foreach c,$(VIEW_CORNERS),build/views/$(VARIANT)/sts_fpv_$(c).lib)
+
+build/views/%/sts_fpv.lef: build/flow/%/final.odb $(VIEW_INPUTS)
+	@mkdir -p $(@D)
+	$(VIEW_RUN) VIEW_PART=abstract $(PNR) flow/views.tcl > $(@D)/abstract.log 2>&1 \
+	  || { tail -20 $(@D)/abstract.log; exit 1; }
+	@grep "^views:" $(@D)/abstract.log
+
+define view_corner
+build/views/%/sts_fpv_$(1).lib: build/views/%/sts_fpv.lef
+	$$(VIEW_RUN) VIEW_PART=$(1) $$(PNR) flow/views.tcl > $$(@D)/$(1).log 2>&1 \
+	  || { tail -20 $$(@D)/$(1).log; exit 1; }
+	@grep "^views:" $$(@D)/$(1).log
+endef
+$(foreach c,$(VIEW_CORNERS),$(eval $(call view_corner,$(c))))
 
 # Floorplan and scan check
 check-floorplan: build/flow/$(VARIANT)/detail_place.odb
@@ -143,8 +167,25 @@ doc/images/layout.png: build/flow/base/final.odb flow/image.tcl
 # Base outline for CI
 flow-ci: check-floorplan check-floorplan-faults
 
+# The pin comparison must fail on a base with moved pins
+check-pins-faults: build/flow/base/detail_place.odb build/flow/b0/detail_place.odb
+	python3 tests/cases/pin_faults.py build/flow/base/detail_place.def build/flow/base/pin_faults.def
+	@status=0; scripts/check_floorplan build/flow/b0/detail_place.def --variant b0 \
+	  --match-pins build/flow/base/pin_faults.def > build/flow/b0/pin_faults.check || status=$$?; \
+	grep "pins keep" build/flow/b0/pin_faults.check; \
+	if [ $$status -ne 1 ]; then echo "check: expected exit 1, got $$status"; exit 1; fi; \
+	for label in "west, east and south pins keep" "north pins keep x"; do \
+	  grep -q "FAIL $$label" build/flow/b0/pin_faults.check || { echo "check: no failure for '$$label'"; exit 1; }; \
+	done; \
+	echo "check: every planted pin fault was found"
+
+# Floorplan, scan and pin checks on the routed layout
+check-routed-floorplan: build/flow/$(VARIANT)/final.odb
+	scripts/check_floorplan build/flow/$(VARIANT)/final.def --variant $(VARIANT) \
+	  $(if $(filter-out base,$(VARIANT)),--match-pins build/flow/base/final.def)
+
 # Routed base for the full run
-check-route: check-clock-tree check-clock-tree-faults
+check-route: check-clock-tree check-clock-tree-faults check-routed-floorplan
 
 # Picture of the placement
 placement-image: doc/images/placement.png
@@ -170,13 +211,14 @@ check: tools-check check-function check-place check-equivalence check-early
 	@echo "check: passed"
 
 check-function:
-	@echo "check: lock, design, bench and mutants"
-	signoff run signoff/sts_fpv.toml --only lock,design,bench,mutants --out $(CI_DIR)/function
+	@echo "check: lock, design, bench, coverage and mutants"
+	signoff run signoff/sts_fpv.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 check-place:
 	$(MAKE) flow-ci
 	$(MAKE) place VARIANT=b0
 	$(MAKE) check-floorplan VARIANT=b0
+	$(MAKE) check-pins-faults
 
 check-equivalence: build/flow/base/detail_place.odb
 	$(MAKE) equivalence NETLIST=build/flow/base/detail_place.v EQ_DIR=$(CI_DIR)/equivalence
@@ -248,7 +290,9 @@ signoff:
 	$(MAKE) final gds VARIANT=base
 	$(MAKE) final gds VARIANT=b0
 	$(MAKE) check-route
-	$(MAKE) check-clock-tree VARIANT=b0
+	$(MAKE) check-clock-tree check-routed-floorplan VARIANT=b0
 	$(MAKE) check-netlist
+	$(MAKE) views VARIANT=base
+	$(MAKE) views VARIANT=b0
 	signoff run signoff/sts_fpv.toml --out $(SIGNOFF_DIR)/sts_fpv
 	signoff run signoff/sts_fpv_b0.toml --out $(SIGNOFF_DIR)/sts_fpv_b0

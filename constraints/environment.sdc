@@ -1,7 +1,12 @@
 # Port environment and derates
 
 # Drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# A hand-off timing view is written without the drivers
+# (::view_without_drivers), since its arcs start at the ports and the top
+# times its own drivers.
+if {![info exists ::view_without_drivers]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Slew limit
