@@ -156,7 +156,7 @@ check-clock-tree-faults: build/flow/base/cts.odb
 	echo "check: every planted clock fault was found"
 
 # Picture of the routed layout
-layout-image: doc/images/layout.png
+layout-image: doc/images/layout.png doc/images/layout-b0.png
 
 doc/images/layout.png: build/flow/base/final.odb flow/image.tcl
 	@mkdir -p $(@D)
@@ -189,6 +189,12 @@ check-route: check-clock-tree check-clock-tree-faults check-routed-floorplan
 
 # Picture of the placement
 placement-image: doc/images/placement.png
+
+doc/images/layout-b0.png: build/flow/b0/final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/flow/b0/final.def IMAGE_FILE=$@ \
+	$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > build/flow/b0/layout_image.log 2>&1
+	@echo "flow: wrote $@"
 
 doc/images/placement.png: build/flow/base/detail_place.odb flow/image.tcl
 	@mkdir -p $(@D)
