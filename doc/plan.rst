@@ -79,6 +79,27 @@ bank, a delay line of 17 beats). The search side came out larger than
 planned (about 14,600 cells against 10,400), mostly the floor pass's
 pipelines and the stored magnitudes.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``76da4d7`` ("Store STS polarity bytes with
+constant part-selects"); ``rtl/`` has not changed since. The first full
+pass took this RTL through scan, the clock tree, routing, GDS and whole
+sign-off runs of both outlines (runs r12 to r17) and called for no further
+RTL change. Frozen with it:
+
+- ``TAPS = 96``; the synthesized netlist of 39,243 cells and 12,600
+  flip-flops, from which both outlines are built;
+- the outline (section Outline): the base at 2,544 x 1,272 um and the
+  smaller outline 97.92 um lower, sized from the standard-cell area
+  measured on the first full pass.
+
+From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit and in ``runs/``, and the
+continuous-integration run checks coverage (90% of lines and branches)
+besides the bench and mutants. Coverage at the freeze: 99.7% of lines and
+99.3% of branches (whole sign-off run of run r12).
+
 Data flow
 ---------
 
@@ -200,25 +221,32 @@ Outline
 The banks take 8 x 479.78 x 397.5 um = 1,525,700 um2. Utilization is the
 standard-cell area (taps and clock tree in, fill and decap out) over the
 core area minus the bank area. The floorplan derives the outline from the
-netlist it places:
+netlist it places and from the growth measured on the first full pass:
 
-- The netlist at 96 taps holds 463,200 um2 of cells, and the scan twins of
-  its flip-flops add 78,900 um2.
-- Taps and placement buffers added 15% in the placement runs, which gives
-  623,500 um2 to place.
-- At 40% that needs a free area of 1,558,600 um2 and a core of
-  3,084,300 um2, so a 2:1 die of 2,516 x 1,258 um with the core 10.12 um
-  inside the west and east edges and 10.88 um inside the north and south
-  edges, on the row and site grid. Its free area is 1,555,900 um2.
-
-The plan's first outline of 2,440 x 1,220 um held the first netlist at 128
-taps at 53% and is not used. The outline is frozen with the RTL.
+- The frozen netlist (96 taps, 39,243 cells) holds 463,233 um2 of cells,
+  and the scan twins of its flip-flops add 78,903 um2: 542,136 um2.
+- Taps, the clock tree and timing repair grow that area. The first full
+  pass (run r14, routed in the first derived outline of 2,516 x 1,258 um)
+  measured 651,818 um2 in the routed base, 20.2% more, and 41.9% of that
+  outline's free area. The floorplan therefore allows 20%: 650,563 um2.
+- At 40% that needs a free area of 1,626,400 um2 and a core of
+  3,152,100 um2, so a 2:1 die of 2,544 x 1,272 um (3,235,968 um2) with the
+  core 10.12 um inside the west and east edges and 10.88 um inside the
+  north and south edges, on the row and site grid: 2,523.56 x 1,248.48 um,
+  a free area of 1,624,914 um2.
+- Routed (run r18), the base holds 663,764 um2 of cells: 40.8%.
 
 The next stepping gives up a full-width north band of 15% of the base's free
-area, 233,400 um2 or 93.5 um at a core width of 2,495.5 um, rounded up to 35
-rows (95.2 um). The smaller die is 2,516 x 1,162.8 um, and with the same
-cells its utilization becomes 40% / 0.85 = 47.1% (46.9% measured in run
-r07).
+area, 243,737 um2 or 96.6 um at a core width of 2,523.56 um, rounded up to
+36 rows (97.92 um). The smaller die is 2,544 x 1,174.08 um (2,986,860 um2)
+with a free area of 1,377,807 um2. With the same cells its utilization
+would be 40% / 0.85 = 47.1%; routed (run r18) it holds 655,138 um2 of
+cells, 47.5%.
+
+The plan's first outline of 2,440 x 1,220 um held the first netlist at 128
+taps at 53%, and the first derived outline of 2,516 x 1,258 um (15%
+allowance for taps and placement buffers only) routed at 41.9%; neither is
+used. The outline is frozen with the RTL.
 
 Placement
 ~~~~~~~~~
@@ -232,7 +260,7 @@ band between the rows, each quarter under its two banks, with the delay line
 in tap order, so every select is local. Each quarter's dump lane lies
 between the tap array and its two banks. The columns start 30 um from the
 west core edge, with 60 um side channels and a centre channel of 120 um
-between bank edges, which leaves an east end of 306 um in the derived
+between bank edges, which leaves an east end of 334 um in the derived
 outline for the floor sums, the candidate search, the verifier and the
 result queue beside the result pins. Each column's part of the floor pass
 lies beside the column.
