@@ -181,7 +181,7 @@ check-pins-faults: build/flow/base/detail_place.odb build/flow/b0/detail_place.o
 
 # Floorplan, scan and pin checks on the routed layout
 check-routed-floorplan: build/flow/$(VARIANT)/final.odb
-	scripts/check_floorplan build/flow/$(VARIANT)/final.def --variant $(VARIANT) \
+	scripts/check_floorplan build/flow/$(VARIANT)/final.def --variant $(VARIANT) --stage routed \
 	  $(if $(filter-out base,$(VARIANT)),--match-pins build/flow/base/final.def)
 
 # Routed base for the full run
