@@ -36,3 +36,5 @@ r17_whole_signoff,C2,base,2516 x 1258,signoff,0.907,0.000,14.577,0.098,,0,628436
 r17_whole_signoff,C2,b0,2516 x 1163,signoff,0.149,0.000,12.798,0.087,,0,654032,,whole run at 7941812: SIGNOFF PASS
 r18_measured_outline,C2,base,2544 x 1272,detail_route,0.520,0.000,13.917,0.089,,0,663764,40.8,outline from the measured routed growth; ss insertion 3.024 ns
 r18_measured_outline,C2,b0,2544 x 1174,detail_route,0.418,0.000,13.108,0.097,,0,655138,47.5,outline from the measured routed growth; ss insertion 3.292 ns
+r19_signoff_measured_outline,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.067,,0,639328,40.8,whole run at 2c3274e: SIGNOFF PASS
+r19_signoff_measured_outline,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.092,,0,634711,47.5,whole run at 2c3274e: SIGNOFF PASS, pins frozen to the base
