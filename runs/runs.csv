@@ -38,3 +38,5 @@ r18_measured_outline,C2,base,2544 x 1272,detail_route,0.520,0.000,13.917,0.089,,
 r18_measured_outline,C2,b0,2544 x 1174,detail_route,0.418,0.000,13.108,0.097,,0,655138,47.5,outline from the measured routed growth; ss insertion 3.292 ns
 r19_signoff_measured_outline,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.067,,0,639328,40.8,whole run at 2c3274e: SIGNOFF PASS
 r19_signoff_measured_outline,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.092,,0,634711,47.5,whole run at 2c3274e: SIGNOFF PASS, pins frozen to the base
+r20_mutant_tests,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.067,,0,639328,40.8,whole run at fe178bb: SIGNOFF PASS; mutants 93.3% and 85%
+r20_mutant_tests,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.092,,0,634711,47.5,whole run at fe178bb: SIGNOFF PASS; mutants 93.3% and 85%

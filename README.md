@@ -7,44 +7,47 @@ eight key-derived subsets in eight SRAM banks, finds and checks the first
 path, and sends a 64-bit result to the ranging controller. It is built in
 sky130 (sky130hd cells, `sky130_sram_1kbyte_1rw1r_32x256_8` banks) with 96
 taps for 83.2 MHz at the slow corner, in a base outline and in the next
-stepping's shorter outline from the same netlist.
+stepping's shorter outline from the same frozen netlist.
 
-![Routed base outline](doc/images/layout.png)
+![Routed base outline, 2,544 x 1,272 um](doc/images/layout.png)
 
-The design is **not signed off**. Both outlines are routed to GDS. The
-last whole sign-off run of each outline passed every check but `record`,
-which failed because no figures had been recorded yet. The figures are now
-in `runs/signoff.csv`, and the record check then passed on both outlines in
-a run of the checks that give them (r16), but no single whole run has given
-SIGNOFF PASS yet. The RTL is not frozen yet. See "Open items" below.
+Both outlines are **signed off**: whole runs of the sign-off command on the
+layouts of run r18, at commit fe178bb, gave `SIGNOFF PASS` on each outline
+with every check passed (run r20, excerpts in `runs/signoff/`; the same
+layouts passed at 2c3274e in r19). The RTL is
+frozen at commit 76da4d7 (see the plan, section RTL freeze), and the routed
+smaller outline keeps the base's pins on the west, east and south edges.
+The smaller outline is drawn in
+[doc/images/layout-b0.png](doc/images/layout-b0.png).
 
 ## Targets and results
 
-Figures come from the runs named beside them (records in `runs/`). Base
-figures come from the whole sign-off run of run r12's layout (commit
-4669c4d, excerpt in `runs/signoff/sts_fpv.txt`), and smaller-outline figures
-from the whole run of run r13's layout (`runs/signoff/sts_fpv_b0.txt`); this
-commit rebuilds both layouts to the same slack (r14). Paths
-through the banks rest on their typical-only timing view and are estimates.
+Sign-off figures come from the whole runs of r20 on the layouts of r18;
+the other figures name their run (records in `runs/`). Paths through the
+banks rest on their typical-only timing view and are estimates.
 
 | target | specification | base | smaller outline | run |
 |---|---|---|---|---|
-| core clock, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.019 ns | setup slack +0.907 ns | +0.149 ns | sign-off |
-| hold at ff_n40C_1v95 | >= 0 | +0.098 ns | +0.087 ns | sign-off |
-| APB clock | 20 ns, 0.6 ns uncertainty | met (setup slack above is the worst of both) | met | sign-off |
-| scan shift, 25 MHz, eight chains | no miss | setup +14.58 ns; 8 chains of 1,575 | +12.80 ns; 8 chains of 1,575 | sign-off; r11 |
-| clock insertion delay, every corner | <= 3.5 ns | 3.089 ns at ss (skew 0.946 ns) | 3.340 ns at ss (skew 0.916 ns) | check-clock-tree, r14, r13 |
-| static IR drop per rail | <= 3% | 0.04% (0.64 mV) from ideal met5 pins | 0.04% (0.64 mV) | sign-off |
-| result latency | <= 480 cycles | 310 worst, 286 in the workload | same netlist | sign-off bench |
-| cells | about 38,000, at most 76,000 | 39,243 synthesized | same netlist | sign-off size |
-| utilization | 40% base, 47% smaller | 39.9% | 46.9% | r07 (floorplan check) |
-| signals on met1 to met4 | met5 for power only | met1 to met4 | met1 to met4 | sign-off routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | sign-off |
-| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same RTL | sign-off coverage |
-| pins on west, east, south edges | same in both outlines | | match | floorplan check |
+| core clock, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.019 ns | setup slack +0.600 ns | +0.516 ns | r20 sign-off |
+| hold at ff_n40C_1v95 | >= 0 | +0.067 ns | +0.092 ns | r20 sign-off |
+| APB clock | 20 ns, 0.6 ns uncertainty | met (the slack above is the worst of both) | met | r20 sign-off |
+| scan shift, 25 MHz, eight chains | no miss | setup +14.15 ns; 8 chains of 1,575 | +13.31 ns; 8 chains of 1,575 | r20 sign-off; r18 scan check |
+| clock insertion delay, every corner | <= 3.5 ns | 3.024 ns at ss (skew 0.758 ns) | 3.292 ns at ss (skew 0.896 ns) | r18 clock tree check |
+| static IR drop per rail | <= 3% | 0.04% (0.64 mV) from ideal met5 pins | 0.04% (0.64 mV) | r20 sign-off |
+| result latency | <= 480 cycles | 310 worst, 286 in the workload | same netlist | r20 sign-off bench |
+| cells | about 38,000, at most 76,000 | 39,243 synthesized | same netlist | r20 sign-off size |
+| utilization (taps and clock tree in) | 40% base, 47% smaller | 40.8% | 47.5% | r18 routed floorplan check |
+| outline | 2:1, long side north | 2,544 x 1,272 um | 2,544 x 1,174.08 um | r18 |
+| signals on met1 to met4 | met5 for power only | met1 to met4 | met1 to met4 | r20 sign-off routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r20 sign-off |
+| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same RTL | r20 sign-off |
+| pins | W, E, S at base coordinates; N same x and order | | match | r18 routed floorplan check; r20 frozen |
+| power (workload, tt) | | 119.4 mW | 121.2 mW | r20 sign-off |
 
 The IR figure assumes ideal supplies on every met5 pin shape of the block,
 since met5 is the chip's grid, so it is the block's own share of the drop.
+The mutant check caught 93.3% of all mutants and 85% of those in
+control logic (bars 85% and 70%).
 
 ## Build and test
 
@@ -52,27 +55,38 @@ The test command is
 
     make check
 
-It confirms the tools, runs the sign-off command's lock, design, bench and
-mutant checks, synthesizes, places both outlines with their floorplan
-checks, proves the placed netlist equal to the RTL and runs the early
-sign-off of both outlines (about 11 minutes on 15 cores).
+It confirms the tools, runs the sign-off command's lock, design, bench,
+coverage and mutant checks, synthesizes, places both outlines with their
+floorplan, scan and pin checks, proves the placed netlist equal to the RTL
+and runs the early sign-off of both outlines (about 15 minutes on 15
+cores).
 
 `make signoff` rebuilds both outlines to GDS, runs the project's own clock
-tree, scan shift and four-state reset checks, and then the sign-off command
-on each outline. Other targets: `make synth`, `make place|route|final|gds
-VARIANT=base|b0`, `make check-netlist`, `make bench` (all testbench runs in
-Verilator), `make -f tb/bench.mk bench-taps128` (model and bench at 128
-taps), `make equivalence NETLIST=...`.
+tree, routed floorplan and pin, scan shift and four-state reset checks,
+writes the hand-off views and then runs the sign-off command on each outline
+(about two hours). `make views VARIANT=base|b0` writes the hand-off views
+(LEF abstract, netlists, SPEF, resolved SDC of both modes, and Liberty at
+ss, tt and ff) into `build/views/`; see
+[doc/integration.rst](doc/integration.rst). Other targets: `make synth`,
+`make place|route|final|gds VARIANT=base|b0`, `make check-netlist`, `make
+bench` (all testbench runs in Verilator), `make -f tb/bench.mk
+bench-taps128` (model and bench at 128 taps), `make equivalence
+NETLIST=...`.
 
 `build/` holds every generated file and is never committed.
 
-## Open items
+## Open items and known weaknesses
 
-- A whole sign-off run of both outlines at this commit, with the recorded
-  figures.
-- RTL freeze, and the hand-off views (LEF, Liberty, SPEF, SDC) from the
-  Makefile.
-- Integration notes in `doc/`.
+- The clock tree's insertion delay leaves 0.48 ns (base) and 0.21 ns
+  (smaller outline) below the 3.5 ns limit at ss.
+- Hold slack at ff is +0.067 ns (base) and +0.092 ns (smaller); the
+  banks' hold figures rest on their typical-only view.
+- Five of the 30 mutants survive the bench. Two are equivalent to the
+  RTL and three change nothing at the ports (run r20), but all five count
+  against the score.
+- The timing views are of the functional mode, use one nominal extraction
+  at every corner, and leave out exceptions with `-through` or `-to`.
+- The IR figure leaves out the chip's own grid and bumps.
 
 ## Tools
 
@@ -90,10 +104,10 @@ signed off.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
 | `constraints/` | the SDC of the functional and scan-shift modes |
-| `flow/` | one layout script a stage, settings and the two outlines |
+| `flow/` | one layout script a stage, the hand-off views, settings and the two outlines |
 | `tools/` | the tool layer: synthesis script, make include, equivalence job |
 | `scripts/` | the floorplan, clock tree and netlist checks, and their support scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `doc/` | the plan, the interface specification, the design review |
+| `doc/` | the plan, the interface specification, the design review, the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off excerpts |
 | `tests/` | inputs and benches of the project's own checks |
