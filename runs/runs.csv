@@ -40,3 +40,5 @@ r19_signoff_measured_outline,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.06
 r19_signoff_measured_outline,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.092,,0,634711,47.5,whole run at 2c3274e: SIGNOFF PASS, pins frozen to the base
 r20_mutant_tests,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.067,,0,639328,40.8,whole run at fe178bb: SIGNOFF PASS; mutants 93.3% and 85%
 r20_mutant_tests,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.092,,0,634711,47.5,whole run at fe178bb: SIGNOFF PASS; mutants 93.3% and 85%
+r21_record_compared,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.067,,0,639328,40.8,whole run at ab0e535 with the record compared: SIGNOFF PASS
+r21_record_compared,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.092,,0,634711,47.5,whole run at ab0e535 with the record compared: SIGNOFF PASS

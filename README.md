@@ -12,9 +12,10 @@ stepping's shorter outline from the same frozen netlist.
 ![Routed base outline, 2,544 x 1,272 um](doc/images/layout.png)
 
 Both outlines are **signed off**: whole runs of the sign-off command on the
-layouts of run r18, at commit fe178bb, gave `SIGNOFF PASS` on each outline
-with every check passed (run r20, excerpts in `runs/signoff/`; the same
-layouts passed at 2c3274e in r19). The RTL is
+layouts of run r18, at commit ab0e535, gave `SIGNOFF PASS` on each outline
+with every check passed, the recorded figures included (run r21, excerpts
+in `runs/signoff/`; the same layouts passed at 2c3274e and fe178bb in r19
+and r20). The RTL is
 frozen at commit 76da4d7 (see the plan, section RTL freeze), and the routed
 smaller outline keeps the base's pins on the west, east and south edges.
 The smaller outline is drawn in
@@ -22,27 +23,27 @@ The smaller outline is drawn in
 
 ## Targets and results
 
-Sign-off figures come from the whole runs of r20 on the layouts of r18;
+Sign-off figures come from the whole runs of r21 on the layouts of r18;
 the other figures name their run (records in `runs/`). Paths through the
 banks rest on their typical-only timing view and are estimates.
 
 | target | specification | base | smaller outline | run |
 |---|---|---|---|---|
-| core clock, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.019 ns | setup slack +0.600 ns | +0.516 ns | r20 sign-off |
-| hold at ff_n40C_1v95 | >= 0 | +0.067 ns | +0.092 ns | r20 sign-off |
-| APB clock | 20 ns, 0.6 ns uncertainty | met (the slack above is the worst of both) | met | r20 sign-off |
-| scan shift, 25 MHz, eight chains | no miss | setup +14.15 ns; 8 chains of 1,575 | +13.31 ns; 8 chains of 1,575 | r20 sign-off; r18 scan check |
+| core clock, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.019 ns | setup slack +0.600 ns | +0.516 ns | r21 sign-off |
+| hold at ff_n40C_1v95 | >= 0 | +0.067 ns | +0.092 ns | r21 sign-off |
+| APB clock | 20 ns, 0.6 ns uncertainty | met (the slack above is the worst of both) | met | r21 sign-off |
+| scan shift, 25 MHz, eight chains | no miss | setup +14.15 ns; 8 chains of 1,575 | +13.31 ns; 8 chains of 1,575 | r21 sign-off; r18 scan check |
 | clock insertion delay, every corner | <= 3.5 ns | 3.024 ns at ss (skew 0.758 ns) | 3.292 ns at ss (skew 0.896 ns) | r18 clock tree check |
-| static IR drop per rail | <= 3% | 0.04% (0.64 mV) from ideal met5 pins | 0.04% (0.64 mV) | r20 sign-off |
-| result latency | <= 480 cycles | 310 worst, 286 in the workload | same netlist | r20 sign-off bench |
-| cells | about 38,000, at most 76,000 | 39,243 synthesized | same netlist | r20 sign-off size |
+| static IR drop per rail | <= 3% | 0.04% (0.64 mV) from ideal met5 pins | 0.04% (0.64 mV) | r21 sign-off |
+| result latency | <= 480 cycles | 310 worst, 286 in the workload | same netlist | r21 sign-off bench |
+| cells | about 38,000, at most 76,000 | 39,243 synthesized | same netlist | r21 sign-off size |
 | utilization (taps and clock tree in) | 40% base, 47% smaller | 40.8% | 47.5% | r18 routed floorplan check |
 | outline | 2:1, long side north | 2,544 x 1,272 um | 2,544 x 1,174.08 um | r18 |
-| signals on met1 to met4 | met5 for power only | met1 to met4 | met1 to met4 | r20 sign-off routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r20 sign-off |
-| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same RTL | r20 sign-off |
-| pins | W, E, S at base coordinates; N same x and order | | match | r18 routed floorplan check; r20 frozen |
-| power (workload, tt) | | 119.4 mW | 121.2 mW | r20 sign-off |
+| signals on met1 to met4 | met5 for power only | met1 to met4 | met1 to met4 | r21 sign-off routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r21 sign-off |
+| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same RTL | r21 sign-off |
+| pins | W, E, S at base coordinates; N same x and order | | match | r18 routed floorplan check; r21 frozen |
+| power (workload, tt) | | 119.4 mW | 121.2 mW | r21 sign-off |
 
 The IR figure assumes ideal supplies on every met5 pin shape of the block,
 since met5 is the chip's grid, so it is the block's own share of the drop.
@@ -58,8 +59,8 @@ The test command is
 It confirms the tools, runs the sign-off command's lock, design, bench,
 coverage and mutant checks, synthesizes, places both outlines with their
 floorplan, scan and pin checks, proves the placed netlist equal to the RTL
-and runs the early sign-off of both outlines (about 15 minutes on 15
-cores).
+and runs the early sign-off of both outlines (19 minutes in a clean clone
+of the commit of run r21, on 15 cores shared with two sign-off runs).
 
 `make signoff` rebuilds both outlines to GDS, runs the project's own clock
 tree, routed floorplan and pin, scan shift and four-state reset checks,
