@@ -72,3 +72,16 @@ clock tree's latest sink came in by 48 ps, and its setup slack rose by
 0.32 ns. The base lost 0.42 ns of setup
 slack with the longer wires of the larger die and still meets the period
 with 0.52 ns.
+
+The first run of the continuous-integration test on these settings
+(commit 9f5b2e0, in a clean clone) failed: the placed smaller outline held
+44.8% against the 47.2% that the floorplan check then expected of every
+stage, 2.4 points off with a tolerance of 2, because the outline now
+allows for the clock tree and repair that come after placement::
+
+    check_floorplan: FAIL utilization 44.8% against 47.2% (cells 617395 um2, free area 1377807 um2)
+
+The check now expects a placed layout at the target times 1.15/1.20 (38.3%
+base, 45.2% smaller) and judges only the routed layout against the target
+itself (commit 2c3274e). The same test then passed at 2c3274e and at
+ab0e535.

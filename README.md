@@ -23,8 +23,10 @@ The smaller outline is drawn in
 
 ## Targets and results
 
-Sign-off figures come from the whole runs of r21 on the layouts of r18;
-the other figures name their run (records in `runs/`). Paths through the
+Sign-off figures come from the whole runs of r21 (commit ab0e535) on the
+layouts of r18, whose stage inputs have not changed since commit 878d891,
+so this commit's flow rebuilds them; the other figures name their run
+(records in `runs/`). Paths through the
 banks rest on their typical-only timing view and are estimates.
 
 | target | specification | base | smaller outline | run |
