@@ -40,32 +40,40 @@ if {[llength $banks] != 8} {
   error "expected 8 banks of $sram_master, found [llength $banks]"
 }
 
-# Size the die
-# Size a 2:1 die whose core, less the banks, holds the scan netlist at the
-# target utilization, with the measured growth from taps, the clock tree
-# and timing repair, so that the routed layout meets it.
-set placed_area [expr {($cell_area + $scan_area) * (1 + $growth_allowance)}]
-set core_area [expr {$placed_area / $target_utilization + $bank_area}]
+# Check the fixed outline against the netlist
+# The outline has been fixed since RTL freeze. A 2:1 die whose core, less the
+# banks, holds the scan netlist at the target utilization, with the measured
+# growth from taps, the clock tree and timing repair, is derived again here,
+# and the run stops when the netlist would route outside the target by more
+# than one point.
+set routed_area [expr {($cell_area + $scan_area) * (1 + $growth_allowance)}]
+set derived_core_area [expr {$routed_area / $target_utilization + $bank_area}]
 set linear [expr {4 * $core_inset_y + 2 * $core_inset_x}]
-set height [expr {($linear + sqrt($linear * $linear - 8 * (4 * $core_inset_x * $core_inset_y - $core_area))) / 4}]
-set die_height [expr {ceil($height)}]
-set die_width [expr {2 * $die_height}]
+set derived_height [expr {ceil(($linear + sqrt($linear * $linear - 8 * (4 * $core_inset_x * $core_inset_y - $derived_core_area))) / 4)}]
 puts [format "floorplan: netlist %.0f um2, scan twins add %.0f um2, banks %.0f um2" $cell_area $scan_area $bank_area]
-puts [format "floorplan: %.0f um2 expected when routed, at %.0f%% gives a base die of %.0f x %.0f um" \
-  $placed_area [expr {100 * $target_utilization}] $die_width $die_height]
+puts [format "floorplan: %.0f um2 expected when routed, at %.0f%% the netlist alone would give a base die of %.0f x %.0f um" \
+  $routed_area [expr {100 * $target_utilization}] [expr {2 * $derived_height}] $derived_height]
 
-# Size the north band
 set core_width [expr {floor(($die_width - 2 * $core_inset_x) / $site_width + 1e-6) * $site_width}]
-set base_core_height [expr {floor(($die_height - 2 * $core_inset_y) / $row_height + 1e-6) * $row_height}]
+set base_core_height [expr {floor(($base_die_height - 2 * $core_inset_y) / $row_height + 1e-6) * $row_height}]
 set base_free_area [expr {$core_width * $base_core_height - $bank_area}]
-set band_rows [expr {int(ceil($north_band_share * $base_free_area / $core_width / $row_height - 1e-6))}]
-set north_band [expr {$band_rows * $row_height}]
-puts [format "floorplan: base free area %.0f um2, north band %d rows, %.2f um" $base_free_area $band_rows $north_band]
+set north_band [expr {$base_die_height - $smaller_die_height}]
+if {abs($north_band / $row_height - round($north_band / $row_height)) > 1e-6} {
+  error "the north band of $north_band um is not a whole number of rows"
+}
+set free_area [expr {$base_free_area - ($remove_north_band ? $north_band * $core_width : 0)}]
+set outline_target [expr {$remove_north_band ? $target_utilization / (1 - $north_band_share) : $target_utilization}]
+set expected_utilization [expr {$routed_area / $free_area}]
+puts [format "floorplan: fixed die %.2f x %.2f um, free area %.0f um2, north band %.2f um" \
+  $die_width $die_height $free_area $north_band]
+puts [format "floorplan: expected routed utilization %.1f%% against %.1f%%" \
+  [expr {100 * $expected_utilization}] [expr {100 * $outline_target}]]
+if {abs($expected_utilization - $outline_target) > 0.01} {
+  error [format "the netlist would route at %.1f%%, more than one point from %.1f%%: derive the outline again" \
+    [expr {100 * $expected_utilization}] [expr {100 * $outline_target}]]
+}
 
 # Outline the die
-if {$remove_north_band} {
-  set die_height [expr {$die_height - $north_band}]
-}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset_x $core_inset_y \
