@@ -17,12 +17,13 @@ BANK_VIEW ?= build/flow/views/$(SRAM_NAME)_TT_1p8V_25C.lib
 BANK_ABSTRACT ?= build/flow/views/$(SRAM_NAME)_antenna.lef
 FLOW_SCRIPTS = flow/settings.tcl flow/variant/%.tcl
 FLOW_INPUTS = $(FUNC_SDC) $(SHIFT_SDC) constraints/environment.sdc $(BANK_VIEW)
-STAGES = floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route finish
+STAGES = floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route eco finish
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
 .PHONY: all $(STAGES) place place-both route final gds views flow-ci check-floorplan check-floorplan-faults placement-image flow-clean FORCE
 .PHONY: check-clock-tree check-clock-tree-faults layout-image check-pins-faults check-routed-floorplan
+.PHONY: pin-plans check-pin-plan-faults eco handoff check-equivalence-final check-outline-fault
 
 $(filter-out finish,$(STAGES)): %: build/flow/$(VARIANT)/%.odb
 place: detail_place
@@ -55,6 +56,7 @@ build/flow/%/$(if $(3),$(3),$(1)).odb: build/flow/%/$(1).sum
 	@start=$$$$(date +%s); \
 	RESULTS_DIR=build/flow/$$* FLOW_VARIANT=$$* NUM_CORES=$(FLOW_THREADS) \
 	NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) SRAM_LIB=$(BANK_VIEW) SRAM_LEF=$(BANK_ABSTRACT) \
+	OPENROAD=$(OPENROAD) EXTRACT_SCRIPT=scripts/extract_corners.tcl \
 	$$(PNR) flow/$(1).tcl > build/flow/$$*/$(1).log 2>&1 \
 	  || { tail -20 build/flow/$$*/$(1).log; echo "flow: $$* $(1) failed, see build/flow/$$*/$(1).log"; exit 1; }; \
 	grep -h "^$(1):" build/flow/$$*/$(1).log | grep -v "worst\|paths" || true; \
@@ -71,8 +73,9 @@ $(eval $(call flow_stage,scan_stitch,build/flow/%/global_place.odb))
 $(eval $(call flow_stage,detail_place,build/flow/%/scan_stitch.odb))
 $(eval $(call flow_stage,cts,build/flow/%/detail_place.odb))
 $(eval $(call flow_stage,global_route,build/flow/%/cts.odb scripts/stage_timing.tcl $(BANK_ABSTRACT)))
-$(eval $(call flow_stage,detail_route,build/flow/%/global_route.odb scripts/stage_timing.tcl))
-$(eval $(call flow_stage,finish,build/flow/%/detail_route.odb,final))
+$(eval $(call flow_stage,detail_route,build/flow/%/global_route.odb))
+$(eval $(call flow_stage,eco,build/flow/%/detail_route.odb scripts/stage_timing.tcl scripts/extract_corners.tcl))
+$(eval $(call flow_stage,finish,build/flow/%/eco.odb,final))
 
 # GDS of the final layout
 # Pin shapes of the ports are copied onto the drawing datatype, where the
@@ -99,14 +102,32 @@ VIEW_RUN = RESULTS_DIR=build/flow/$* FLOW_VARIANT=$* NUM_CORES=$(FLOW_THREADS) V
 
 views: build/views/$(VARIANT)/sts_fpv.lef $(foreach c,$(VIEW_CORNERS),build/views/$(VARIANT)/sts_fpv_$(c).lib)
 
-build/views/%/sts_fpv.lef: build/flow/%/final.odb $(VIEW_INPUTS)
+# Parasitics at sign-off's RC corners
+# The open extractor that sign-off runs reads the routed DEF, one corner a
+# session: max RC at ss, nominal at tt, min RC at ff.
+EXTRACT_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(BANK_ABSTRACT)
+RC_ss_100C_1v60 = max
+RC_tt_025C_1v80 = nom
+RC_ff_n40C_1v95 = min
+
+define view_parasitics
+build/views/%/sts_fpv_$(1).spef: build/flow/%/final.odb scripts/extract_corners.tcl $$(BANK_ABSTRACT)
+	@mkdir -p $$(@D)
+	EXTRACT_LEFS="$$(EXTRACT_LEFS)" EXTRACT_DEF=build/flow/$$*/final.def EXTRACT_CORNERS="$$(RC_$(1)) $$@" \
+	$$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/extract_corners.tcl > $$(@D)/extract_$(1).log 2>&1 \
+	  || { tail -20 $$(@D)/extract_$(1).log; exit 1; }
+	@grep "^extract:" $$(@D)/extract_$(1).log
+endef
+$(foreach c,$(VIEW_CORNERS),$(eval $(call view_parasitics,$(c))))
+
+build/views/%/sts_fpv.lef: build/flow/%/final.odb $(VIEW_INPUTS) $(foreach c,ss_100C_1v60 ff_n40C_1v95,build/views/%/sts_fpv_$(c).spef)
 	@mkdir -p $(@D)
 	$(VIEW_RUN) VIEW_PART=abstract $(PNR) flow/views.tcl > $(@D)/abstract.log 2>&1 \
 	  || { tail -20 $(@D)/abstract.log; exit 1; }
 	@grep "^views:" $(@D)/abstract.log
 
 define view_corner
-build/views/%/sts_fpv_$(1).lib: build/views/%/sts_fpv.lef
+build/views/%/sts_fpv_$(1).lib: build/views/%/sts_fpv.lef build/views/%/sts_fpv_$(1).spef
 	$$(VIEW_RUN) VIEW_PART=$(1) $$(PNR) flow/views.tcl > $$(@D)/$(1).log 2>&1 \
 	  || { tail -20 $$(@D)/$(1).log; exit 1; }
 	@grep "^views:" $$(@D)/$(1).log
@@ -164,8 +185,25 @@ doc/images/layout.png: build/flow/base/final.odb flow/image.tcl
 	$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > build/flow/base/layout_image.log 2>&1
 	@echo "flow: wrote $@"
 
+# The floorplan must stop on a netlist that no longer fits the outline
+# A copy of the flow expects 30% growth in place of the measured 20%, as a
+# larger netlist would need.
+check-outline-fault: $(FLOW_NETLIST) $(BANK_VIEW)
+	rm -rf build/outline-fault
+	mkdir -p build/outline-fault
+	cp -r flow build/outline-fault/
+	sed -i 's/^set growth_allowance .*/set growth_allowance 0.30/' build/outline-fault/flow/settings.tcl
+	@status=0; RESULTS_DIR=build/outline-fault FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
+	NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) SRAM_LIB=$(BANK_VIEW) \
+	$(PNR) build/outline-fault/flow/floorplan.tcl > build/outline-fault/floorplan.log 2>&1 || status=$$?; \
+	grep "expected routed utilization\|more than one point" build/outline-fault/floorplan.log; \
+	if [ $$status -eq 0 ]; then echo "check: the floorplan accepted a netlist 8% too large"; exit 1; fi; \
+	grep -q "more than one point from 40.0%" build/outline-fault/floorplan.log \
+	  || { echo "check: the floorplan stopped for another reason"; exit 1; }; \
+	echo "check: the floorplan stopped on the oversized netlist"
+
 # Base outline for CI
-flow-ci: check-floorplan check-floorplan-faults
+flow-ci: check-floorplan check-floorplan-faults check-outline-fault
 
 # The pin comparison must fail on a base with moved pins
 check-pins-faults: build/flow/base/detail_place.odb build/flow/b0/detail_place.odb
@@ -180,12 +218,43 @@ check-pins-faults: build/flow/base/detail_place.odb build/flow/b0/detail_place.o
 	echo "check: every planted pin fault was found"
 
 # Floorplan, scan and pin checks on the routed layout
+# Both outlines are held to the committed pin plans: the base to its own,
+# the smaller outline to the base's on three edges and to its own.
 check-routed-floorplan: build/flow/$(VARIANT)/final.odb
 	scripts/check_floorplan build/flow/$(VARIANT)/final.def --variant $(VARIANT) --stage routed \
-	  $(if $(filter-out base,$(VARIANT)),--match-pins build/flow/base/final.def)
+	  --pin-plan doc/pins/sts_fpv_base.csv $(if $(filter-out base,$(VARIANT)),--pin-plan doc/pins/sts_fpv_$(VARIANT).csv)
+
+# Pin plans of the routed outlines
+# Generated files: run this after a layout run that moves pins, and commit
+# the result with the run's name.
+PLAN_RUN ?= unnamed
+PLAN_COMMIT ?= $(shell git describe --always --dirty)
+pin-plans: build/flow/base/final.odb build/flow/b0/final.odb
+	@mkdir -p doc/pins
+	for variant in base b0; do \
+	  scripts/write_pin_plan build/flow/$$variant/final.def --run $(PLAN_RUN) --commit $(PLAN_COMMIT) \
+	    --output doc/pins/sts_fpv_$$variant.csv || exit 1; \
+	done
+
+# The plan comparison must fail on planted pin and plan faults
+check-pin-plan-faults: build/flow/base/final.odb build/flow/b0/final.odb
+	@for variant in base b0; do \
+	  echo "check: planting pin plan faults in the routed $$variant layout"; \
+	  python3 tests/cases/pin_plan_faults.py build/flow/$$variant/final.def doc/pins/sts_fpv_base.csv \
+	    build/flow/$$variant/pin_plan_faults.def build/flow/$$variant/pin_plan_faults.csv || exit 1; \
+	  status=0; scripts/check_floorplan build/flow/$$variant/pin_plan_faults.def --variant $$variant --stage routed \
+	    --pin-plan build/flow/$$variant/pin_plan_faults.csv > build/flow/$$variant/pin_plan_faults.check || status=$$?; \
+	  grep "FAIL" build/flow/$$variant/pin_plan_faults.check; \
+	  if [ $$status -ne 1 ]; then echo "check: expected exit 1 on $$variant, got $$status"; exit 1; fi; \
+	  while read -r label; do \
+	    grep -qF "FAIL $$label" build/flow/$$variant/pin_plan_faults.check \
+	      || { echo "check: no failure for '$$label' on $$variant"; exit 1; }; \
+	  done < tests/cases/pin_plan_faults.expected; \
+	done; \
+	echo "check: every planted pin plan fault was found"
 
 # Routed base for the full run
-check-route: check-clock-tree check-clock-tree-faults check-routed-floorplan
+check-route: check-clock-tree check-clock-tree-faults check-routed-floorplan check-pin-plan-faults
 
 # Picture of the placement
 placement-image: doc/images/placement.png
@@ -285,10 +354,16 @@ check-reset-x-faults: build/flow/base/final.v
 	  || { echo "check: no failure for res_valid"; exit 1; }; \
 	echo "check: the unknown res_valid was found"
 
+# Equivalence of the routed netlist
+# The netlist after the timing ECO and fill, against the RTL.
+check-equivalence-final: build/flow/$(VARIANT)/final.odb
+	$(MAKE) equivalence NETLIST=build/flow/$(VARIANT)/final.v EQ_DIR=build/eq-final-$(VARIANT)
+
 # Sign-off
 # Rebuild both outlines to GDS, run the project's own layout and netlist
-# checks, then the sign-off command on each outline.
+# checks, then the sign-off command on each outline, and package both.
 SIGNOFF_DIR ?= build/signoff
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 
@@ -297,8 +372,41 @@ signoff:
 	$(MAKE) final gds VARIANT=b0
 	$(MAKE) check-route
 	$(MAKE) check-clock-tree check-routed-floorplan VARIANT=b0
+	$(MAKE) check-equivalence-final VARIANT=base
+	$(MAKE) check-equivalence-final VARIANT=b0
 	$(MAKE) check-netlist
 	$(MAKE) views VARIANT=base
 	$(MAKE) views VARIANT=b0
-	signoff run signoff/sts_fpv.toml --out $(SIGNOFF_DIR)/sts_fpv
-	signoff run signoff/sts_fpv_b0.toml --out $(SIGNOFF_DIR)/sts_fpv_b0
+	signoff run signoff/sts_fpv.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/sts_fpv
+	signoff run signoff/sts_fpv_b0.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/sts_fpv_b0
+	$(MAKE) handoff
+
+# Hand-off package
+# One folder for each outline, with a manifest of checksums that names the
+# commit and the sign-off run, and holds the layout to the one signed off.
+HANDOFF_DIR ?= build/handoff
+SIGNOFF_RUN ?=
+SIGNOFF_NAME_base = sts_fpv
+SIGNOFF_NAME_b0 = sts_fpv_b0
+
+handoff:
+	$(MAKE) handoff-outline VARIANT=base
+	$(MAKE) handoff-outline VARIANT=b0
+
+.PHONY: handoff-outline
+handoff-outline: views
+	rm -rf $(HANDOFF_DIR)/$(VARIANT)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/$(VARIANT)/,layout views constraints records)
+	cp build/flow/$(VARIANT)/final.gds $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv.gds
+	cp build/flow/$(VARIANT)/final.def $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv.def
+	cp build/flow/$(VARIANT)/final.odb $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv.odb
+	cp doc/pins/sts_fpv_$(VARIANT).csv $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv_pins.csv
+	cp build/views/$(VARIANT)/sts_fpv.lef build/views/$(VARIANT)/sts_fpv.v build/views/$(VARIANT)/sts_fpv_pg.v \
+	  $(foreach c,$(VIEW_CORNERS),build/views/$(VARIANT)/sts_fpv_$(c).lib build/views/$(VARIANT)/sts_fpv_$(c).spef) \
+	  $(HANDOFF_DIR)/$(VARIANT)/views/
+	cp build/views/$(VARIANT)/sts_fpv_func.sdc build/views/$(VARIANT)/sts_fpv_shift.sdc $(HANDOFF_DIR)/$(VARIANT)/constraints/
+	cp $(SIGNOFF_DIR)/$(SIGNOFF_NAME_$(VARIANT))/report.json $(HANDOFF_DIR)/$(VARIANT)/records/signoff_report.json
+	cp runs/signoff/$(SIGNOFF_NAME_$(VARIANT)).txt runs/runs.csv $(HANDOFF_DIR)/$(VARIANT)/records/
+	scripts/write_manifest $(HANDOFF_DIR)/$(VARIANT) --report $(SIGNOFF_DIR)/$(SIGNOFF_NAME_$(VARIANT))/report.json \
+	  --run "$(SIGNOFF_RUN)" --signed layout/sts_fpv.gds=build/flow/$(VARIANT)/final.gds \
+	  --signed layout/sts_fpv.def=build/flow/$(VARIANT)/final.def

@@ -12,36 +12,54 @@ Hand-off
 
 Both outlines are built from the same frozen netlist (39,243 cells, 96
 taps; see the plan, section RTL freeze). ``make signoff`` rebuilds them from
-a clean checkout; ``make views VARIANT=base|b0`` writes the views below
-into ``build/views/VARIANT/``. None of them is committed.
+a clean checkout, runs the project's checks and the sign-off command on
+both, and ends with ``make handoff``, which packs each outline into
+``build/handoff/base/`` and ``build/handoff/b0/``. Nothing in the package is
+committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 65
 
    * - file
      - contents
-   * - ``build/flow/VARIANT/final.gds``
+   * - ``layout/sts_fpv.gds``
      - the layout, with the banks' own GDS merged and the pin shapes on the
        drawing datatype as well as the pin datatype, so that the top's
        wires join them
-   * - ``build/flow/VARIANT/final.def``, ``final.odb``
-     - the routed database
-   * - ``sts_fpv.lef``
+   * - ``layout/sts_fpv.def``, ``sts_fpv.odb``
+     - the routed database, as DEF and in the router's own format
+   * - ``layout/sts_fpv_pins.csv``
+     - the pin plan: every signal port's edge, layer, centre and size
+   * - ``views/sts_fpv.lef``
      - abstract: pins, and every layer in use blocked over the block
-   * - ``sts_fpv.v``, ``sts_fpv_pg.v``
+   * - ``views/sts_fpv.v``, ``sts_fpv_pg.v``
      - the final netlist, without and with supply pins
-   * - ``sts_fpv.spef``
-     - parasitics of the routed wires, one extraction with the platform's
-       nominal rules
-   * - ``sts_fpv_func.sdc``, ``sts_fpv_shift.sdc``
+   * - ``views/sts_fpv_CORNER.spef``
+     - parasitics of the routed wires at each corner, extracted as sign-off
+       extracts them: maximum RC at ``ss_100C_1v60``, nominal at
+       ``tt_025C_1v80``, minimum RC at ``ff_n40C_1v95``
+   * - ``views/sts_fpv_CORNER.lib``
+     - functional-mode timing view at each corner, each written in a
+       session with only that corner's cell library and that corner's
+       parasitics loaded, from the constraints without port drivers (the
+       top times its own drivers)
+   * - ``constraints/sts_fpv_func.sdc``, ``sts_fpv_shift.sdc``
      - the block's constraints of both modes as resolved after the tree,
        the port budgets referred to a register clock pin
-   * - ``sts_fpv_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
-       ``_ff_n40C_1v95.lib``
-     - functional-mode timing views, each written in a session with only
-       that corner's cell library loaded, from the constraints without port
-       drivers (the top times its own drivers)
+   * - ``records/``
+     - the sign-off command's report of this outline, the excerpt of its
+       log and the table of layout runs
+   * - ``MANIFEST.txt``
+     - the SHA-256 checksum of every file, the commit, the sign-off verdict
+       and the run; it is written only if the packed GDS and DEF are the
+       ones that the sign-off run read
+
+To take an outline into the top, place ``sts_fpv.lef`` at the pin plan's
+coordinates on the top's grid, join its met5 supply straps, read the
+Liberty view of each corner (or the netlist and the corner's SPEF for flat
+timing), and merge ``sts_fpv.gds`` in place of the abstract. Check the
+manifest's checksums after copying.
 
 Outline and pins
 ----------------
@@ -60,19 +78,35 @@ Outline and pins
      - 10.12, 10.88 to 2,533.68, 1,161.44
 
 Pins lie on the die edge, signals on met2 (north and south, 0.92 um pitch)
-and met3 (west and east, 0.68 um pitch). In the base (run r18):
+and met3 (west and east, 0.68 um pitch). The pin plans in ``doc/pins``
+give every pin; in summary:
 
-- west: 74 pins (``smp_``) between y = 560.38 and 610.02 um;
-- east: 66 pins (``res_``) between y = 563.10 and 607.30 um;
-- north: 11 pins (``sts_``) between x = 1,115.27 and 1,124.47 um;
-- south: 112 pins (clocks, resets, APB, scan) between x = 1,068.81 and
-  1,170.93 um.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span in the base (um)
+   * - west
+     - 74 (``smp_``)
+     - y = 560.66 to 610.30
+   * - east
+     - 66 (``res_``)
+     - y = 563.38 to 607.58
+   * - north
+     - 11 (``sts_``)
+     - x = 1,115.27 to 1,124.47
+   * - south
+     - 112 (clocks, resets, APB, scan)
+     - x = 1,068.81 to 1,170.93
 
 In the smaller outline the west, east and south pins keep their base
 coordinates, and the north pins keep their x and order and move down with
-the edge by 97.92 um. ``make check-routed-floorplan VARIANT=b0`` compares
-the routed outlines' pins, and the smaller outline's sign-off configuration
-holds its ports and their order on every edge to the base's.
+the edge by 97.92 um. ``make check-routed-floorplan`` holds each routed
+outline to the committed plans (the smaller outline to the base's plan on
+three edges and to the base's x and order on the north edge), and the
+smaller outline's sign-off configuration holds its ports and their order on
+every edge to the base's.
 
 Supplies
 --------
@@ -141,9 +175,9 @@ What the views leave out
 
 - The banks exist with a typical timing view only; their arcs are derated by
   10% at every corner, and every figure through them is an estimate.
-- The SPEF comes from one extraction with nominal rules. The sign-off
-  command extracts each corner with its own rules; the timing views use
-  the nominal parasitics at every corner.
+- The typical view rests on nominal parasitics, which sign-off does not
+  time; the slow and fast views rest on the parasitics that sign-off
+  times.
 - The timing views are of the functional mode only, and leave out path
   exceptions with ``-through`` or ``-to``, so they may be tighter than the
   block.

@@ -220,8 +220,8 @@ Outline
 
 The banks take 8 x 479.78 x 397.5 um = 1,525,700 um2. Utilization is the
 standard-cell area (taps and clock tree in, fill and decap out) over the
-core area minus the bank area. The floorplan derives the outline from the
-netlist it places and from the growth measured on the first full pass:
+core area minus the bank area. The outline was derived from the frozen
+netlist and from the growth measured on the first full pass:
 
 - The frozen netlist (96 taps, 39,243 cells) holds 463,233 um2 of cells,
   and the scan twins of its flip-flops add 78,903 um2: 542,136 um2.
@@ -246,7 +246,18 @@ cells, 47.5%.
 The plan's first outline of 2,440 x 1,220 um held the first netlist at 128
 taps at 53%, and the first derived outline of 2,516 x 1,258 um (15%
 allowance for taps and placement buffers only) routed at 41.9%; neither is
-used. The outline is frozen with the RTL.
+used.
+
+The outline is frozen with the RTL. Both dies are fixed settings of the
+flow (2,544 x 1,272 um and 2,544 x 1,174.08 um), and the specification's
+limits hold them as goals on the die area (3,225,000 to 3,310,000 um2 and
+2,980,000 to 3,052,000 um2). The floorplan still derives the outline from
+the netlist it reads, but only as a check: it stops when the netlist would
+route more than one point away from 40% in the base or 47.1% in the smaller
+outline, so a changed netlist can no longer move the die, the banks or the
+pins unnoticed. The pins of both routed outlines stand in the committed pin
+plans (``doc/pins``), and ``make check-routed-floorplan`` holds every build
+to them.
 
 Placement
 ~~~~~~~~~
@@ -303,3 +314,40 @@ with branches down the channels to the banks, built from large buffers on
 double-width wires. Insertion delay is at most 3.5 ns at every flip-flop and
 bank pin at every corner, and no core flip-flop stands in the die's far
 corners.
+
+Timing ECO
+~~~~~~~~~~
+
+After detailed routing the ECO stage (``flow/eco.tcl``) times the layout as
+sign-off does and mends what is left, in the loop of "Signoff ECO: Fixing
+the Last Violations Without Breaking Signoff", section 1.3: time, fix,
+route the changes, extract and time again. Parasitics come from the
+extractor that sign-off runs, at maximum RC for the slow corner and minimum
+RC for the fast one. The router's own extraction reads about 5% more
+capacitance on the same wires, which put the base's setup slack 0.14 ns
+below sign-off's and its hold slack 0.02 ns above it (run r22). With the
+sign-off extractor the stage reads the figures of the last whole sign-off
+run of the unchanged layout to the picosecond.
+
+The stage fixes slew, capacitance and fanout first, then setup, then hold,
+as section 3.5 of that document orders them, and only with the transforms
+of its section 1.4: cells are resized before buffers are added, hold is
+padded with delay cells, new and resized cells alone are placed, and only
+the nets they touch are routed again. It stops after three passes, or at
+the first pass that fixes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+     - reason
+   * - setup
+     - 0 ns
+     - sign-off's own analysis already carries 5% OCV, the 0.36 ns
+       uncertainty and 10% on the banks
+   * - hold
+     - 0.1 ns at ff with minimum RC
+     - a hold miss cannot be traded for a slower clock, and the banks'
+       view is typical only; the flow's own repairs aim at the same margin
+       before routing, and routing and extraction take up to 0.035 ns of it

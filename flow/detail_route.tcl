@@ -1,7 +1,6 @@
 # Detailed routing
 
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] .. scripts stage_timing.tcl]
 set ::clock_tree_built 1
 load_checkpoint global_route
 
@@ -21,14 +20,7 @@ puts "detail_route: $antenna_nets nets over an antenna rule"
 
 save_checkpoint detail_route
 
-# Extract the routed wires
-# Extraction drops the router's patches, so the checkpoint is written first.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/detail_route.spef
-read_spef $results_dir/detail_route.spef
-
-# Report timing
-report_stage_timing detail_route
-report_insertion_delay detail_route
+# Report the area
+# The timing ECO stage extracts and times the routed layout at sign-off's
+# corners.
 report_design_area

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
-load_checkpoint detail_route
+load_checkpoint eco
 
 # Fill the rows
 # Fill cells alone: decap cells placed after routing can break the spacing
