@@ -157,8 +157,10 @@ check-floorplan-faults: build/flow/base/detail_place.odb
 	echo "check: every planted fault was found"
 
 # Clock tree check
-check-clock-tree: build/flow/$(VARIANT)/final.odb
-	scripts/check_clock_tree build/flow/$(VARIANT)/final.def --timer "$(PNR)"
+# The routed tree is timed with each corner's sign-off parasitics.
+check-clock-tree: build/flow/$(VARIANT)/final.odb $(foreach c,$(VIEW_CORNERS),build/views/$(VARIANT)/sts_fpv_$(c).spef)
+	scripts/check_clock_tree build/flow/$(VARIANT)/final.def --timer "$(PNR)" \
+	  --spef-dir build/views/$(VARIANT)
 
 # The check must fail on a tree with known faults
 check-clock-tree-faults: build/flow/base/cts.odb
@@ -360,26 +362,39 @@ check-equivalence-final: build/flow/$(VARIANT)/final.odb
 	$(MAKE) equivalence NETLIST=build/flow/$(VARIANT)/final.v EQ_DIR=build/eq-final-$(VARIANT)
 
 # Sign-off
-# Rebuild both outlines to GDS, run the project's own layout and netlist
-# checks, then the sign-off command on each outline, and package both.
+# Rebuild both outlines to GDS side by side, then run the project's own
+# layout and netlist checks beside the sign-off command on each outline, and
+# package both. The two sign-off runs write runs/signoff.csv at their ends,
+# so record figures (--record) from one outline at a time.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 6
 
-.PHONY: signoff
+.PHONY: signoff signoff-layout-base signoff-layout-b0 signoff-own signoff-run-base signoff-run-b0
 
 signoff:
-	$(MAKE) final gds VARIANT=base
-	$(MAKE) final gds VARIANT=b0
-	$(MAKE) check-route
-	$(MAKE) check-clock-tree check-routed-floorplan VARIANT=b0
-	$(MAKE) check-equivalence-final VARIANT=base
-	$(MAKE) check-equivalence-final VARIANT=b0
-	$(MAKE) check-netlist
-	$(MAKE) views VARIANT=base
-	$(MAKE) views VARIANT=b0
-	signoff run signoff/sts_fpv.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/sts_fpv
-	signoff run signoff/sts_fpv_b0.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/sts_fpv_b0
+	$(MAKE) $(FLOW_NETLIST) $(BANK_VIEW) $(BANK_ABSTRACT)
+	$(MAKE) -j 2 signoff-layout-base signoff-layout-b0
+	$(MAKE) -j 3 signoff-own signoff-run-base signoff-run-b0
 	$(MAKE) handoff
+
+signoff-layout-base signoff-layout-b0:
+	$(MAKE) final gds VARIANT=$(@:signoff-layout-%=%)
+
+signoff-own:
+	$(MAKE) check-route FLOW_THREADS=2
+	$(MAKE) check-clock-tree check-routed-floorplan VARIANT=b0 FLOW_THREADS=2
+	$(MAKE) check-equivalence-final VARIANT=base THREADS=2
+	$(MAKE) check-equivalence-final VARIANT=b0 THREADS=2
+	$(MAKE) check-netlist THREADS=2
+	$(MAKE) views VARIANT=base FLOW_THREADS=2
+	$(MAKE) views VARIANT=b0 FLOW_THREADS=2
+
+signoff-run-base:
+	signoff run signoff/sts_fpv.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/sts_fpv
+
+signoff-run-b0:
+	signoff run signoff/sts_fpv_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/sts_fpv_b0
 
 # Hand-off package
 # One folder for each outline, with a manifest of checksums that names the

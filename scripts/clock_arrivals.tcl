@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Extract routed wires, or estimate them from the placement
+# Read the corner's parasitics, extract routed wires, or estimate them
 source $platform_dir/setRC.tcl
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
@@ -22,7 +22,10 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {$routed} {
+if {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""} {
+  puts "clock_arrivals: reading $::env(SPEF_IN)"
+  read_spef $::env(SPEF_IN)
+} elseif {$routed} {
   puts "clock_arrivals: extracting the routed wires"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
