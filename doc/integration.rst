@@ -127,8 +127,8 @@ Clocks
 
 ``clk`` and ``pclk`` enter on the south edge. The block's own tree takes
 ``clk`` up a trunk in the centre channel and along the middle band, and
-gives these arrivals at its flip-flops (``make check-clock-tree``, run
-r18):
+gives these arrivals at its flip-flops, timed with sign-off's parasitics of
+each corner and the SDC's 5% OCV (``make check-clock-tree``, run r24):
 
 .. list-table::
    :header-rows: 1
@@ -137,16 +137,17 @@ r18):
      - base: earliest, mean, latest (ns)
      - smaller: earliest, mean, latest (ns)
    * - ss_100C_1v60
-     - 2.288, 2.782, 3.024
-     - 2.486, 2.967, 3.292
+     - 2.406, 2.941, 3.260
+     - 2.590, 3.119, 3.495
    * - tt_025C_1v80
-     - 1.301, 1.597, 1.730
-     - 1.419, 1.705, 1.914
+     - 1.320, 1.635, 1.815
+     - 1.424, 1.728, 1.969
    * - ff_n40C_1v95
-     - 0.886, 1.098, 1.199
-     - 0.968, 1.170, 1.323
+     - 0.867, 1.086, 1.221
+     - 0.927, 1.138, 1.315
 
 The limit is 3.5 ns at every corner, matching the neighbours' trees. The
+smaller outline's latest sink at ss lies 5 ps inside it. The
 port budgets of the constraints count from the mean arrival at the
 registers, so a top that balances its tree to the mean of the corner meets
 the budgets that the block was closed to. The banks' clock pins are on the

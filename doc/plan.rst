@@ -315,6 +315,21 @@ double-width wires. Insertion delay is at most 3.5 ns at every flip-flop and
 bank pin at every corner, and no core flip-flop stands in the die's far
 corners.
 
+The clock tree check times the routed tree with sign-off's parasitics of
+each corner and the SDC's 5% OCV. At ss the latest sink of the smaller
+outline is reached at 3.495 ns, 5 ps inside the limit, and the base's at
+3.260 ns (run r24). The latest sinks are strip flip-flops in the
+north-east corner, under the north tap of the east end. Every other
+branch is balanced against the gated branches, which take 1.73 ns from
+their node through the clock gate and four levels below it, and each
+stage at ss costs 0.25 to 0.6 ns with these loads. One root for each
+branch line and taps hung straight on their nodes were tried (run r23),
+and both moved the latest sink later. Only a shallower tree below the
+clock gates would shorten the latest path, which would move the balance
+of every path in the block, so the tree is kept as built and the margin
+stands. Without OCV, whose 5% scales every delay of the clock path, the
+latest sink of the smaller outline is at 3.33 ns.
+
 Timing ECO
 ~~~~~~~~~~
 
@@ -351,3 +366,11 @@ the first pass that fixes nothing.
      - a hold miss cannot be traded for a slower clock, and the banks'
        view is typical only; the flow's own repairs aim at the same margin
        before routing, and routing and extraction take up to 0.035 ns of it
+
+In run r22 every endpoint under the hold margin was a scan data input
+between neighbouring flip-flops. The stage added 32 delay buffers in the
+base and 7 in the smaller outline, rerouted 64 and 14 nets, and left the
+worst hold slack at ff at +0.101 ns and +0.102 ns with no router
+violation. Hold into the banks' pins stayed above the margin and was not
+touched (at least 0.157 ns in the base and 0.134 ns in the smaller outline
+at sign-off, run r24).

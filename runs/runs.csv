@@ -42,3 +42,12 @@ r20_mutant_tests,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.067,,0,639328,
 r20_mutant_tests,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.092,,0,634711,47.5,whole run at fe178bb: SIGNOFF PASS; mutants 93.3% and 85%
 r21_record_compared,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.067,,0,639328,40.8,whole run at ab0e535 with the record compared: SIGNOFF PASS
 r21_record_compared,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.092,,0,634711,47.5,whole run at ab0e535 with the record compared: SIGNOFF PASS
+r22_eco_rc_corners,C2,base,2544 x 1272,detail_route,0.599,0.000,13.859,0.067,,0,,,sign-off's extraction at max and min RC in place of the router's nominal one
+r22_eco_rc_corners,C2,base,2544 x 1272,eco,0.599,0.000,13.859,0.101,,0,663887,40.9,pass 1: 32 delay buffers on scan data pins under the 0.1 ns hold margin; pass 2 not needed
+r22_eco_rc_corners,C2,b0,2544 x 1174,detail_route,0.516,0.000,13.017,0.091,,0,,,sign-off's extraction at max and min RC in place of the router's nominal one
+r22_eco_rc_corners,C2,b0,2544 x 1174,eco,0.516,0.000,13.017,0.102,,0,655165,47.6,pass 1: 7 delay buffers on scan data pins under the 0.1 ns hold margin; pass 2 not needed
+r23_tree_trials,C2,b0,2544 x 1174,cts,0.282,0.000,13.384,0.096,,,,,tree as built: latest sink 3.27 ns at ss (estimate after the tree)
+r23_tree_trials,C2,b0,2544 x 1174,cts,0.446,0.000,13.099,0.099,,,,,trial A one root a branch line: latest sink 3.35 ns; not kept
+r23_tree_trials,C2,b0,2544 x 1174,cts,0.266,0.000,12.799,0.099,,,,,trial B taps on the nodes and a band buffer: latest sink 3.69 ns; not kept
+r24_signoff_rc_corners,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.095,,0,639451,40.9,whole run at 0e5dbf0 with --record: SIGNOFF PASS; goals passed; die 3.236e6 um2
+r24_signoff_rc_corners,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.102,,0,634738,47.6,whole run at 0e5dbf0 with --record: SIGNOFF PASS; goals passed; die 2.987e6 um2

@@ -1,29 +1,29 @@
 name,figure,value
 sts_fpv,bench_result_latency_cycles,286
-sts_fpv,cell_area_um2,639328
+sts_fpv,cell_area_um2,639451
 sts_fpv,core_area_um2,3.15061e+06
 sts_fpv,die_area_um2,3.23597e+06
 sts_fpv,excepted_endpoints,598
 sts_fpv,exceptions,18
-sts_fpv,hold_slack_ns,0.067001
+sts_fpv,hold_slack_ns,0.095027
 sts_fpv,max_delays_ns,18.019
 sts_fpv,period_ns,12.019
-sts_fpv,power_mw,119.37
+sts_fpv,power_mw,119.375
 sts_fpv,setup_slack_ns,0.59989
 sts_fpv,synth_cells,39243
 sts_fpv,timed_endpoints,53390
-sts_fpv,wire_length_um,2.71608e+06
+sts_fpv,wire_length_um,2.71625e+06
 sts_fpv_b0,bench_result_latency_cycles,286
-sts_fpv_b0,cell_area_um2,634711
+sts_fpv_b0,cell_area_um2,634738
 sts_fpv_b0,core_area_um2,2.90351e+06
 sts_fpv_b0,die_area_um2,2.98686e+06
 sts_fpv_b0,excepted_endpoints,598
 sts_fpv_b0,exceptions,18
-sts_fpv_b0,hold_slack_ns,0.091871
+sts_fpv_b0,hold_slack_ns,0.101571
 sts_fpv_b0,max_delays_ns,18.019
 sts_fpv_b0,period_ns,12.019
-sts_fpv_b0,power_mw,121.198
+sts_fpv_b0,power_mw,121.199
 sts_fpv_b0,setup_slack_ns,0.516045
 sts_fpv_b0,synth_cells,39243
 sts_fpv_b0,timed_endpoints,53390
-sts_fpv_b0,wire_length_um,2.82483e+06
+sts_fpv_b0,wire_length_um,2.82487e+06

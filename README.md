@@ -11,46 +11,44 @@ stepping's shorter outline from the same frozen netlist.
 
 ![Routed base outline, 2,544 x 1,272 um](doc/images/layout.png)
 
-Both outlines are **signed off**: whole runs of the sign-off command on the
-layouts of run r18, at commit ab0e535, gave `SIGNOFF PASS` on each outline
-with every check passed, the recorded figures included (run r21, excerpts
-in `runs/signoff/`; the same layouts passed at 2c3274e and fe178bb in r19
-and r20). The RTL is
-frozen at commit 76da4d7 (see the plan, section RTL freeze), and the routed
-smaller outline keeps the base's pins on the west, east and south edges.
-The smaller outline is drawn in
+Both outlines are **signed off**: whole runs of the sign-off command at
+commit 0e5dbf0 gave `SIGNOFF PASS` on each outline with every check
+passed, the outline goals included (run r24, excerpts in `runs/signoff/`).
+The RTL is frozen at commit 76da4d7 (see the plan, section RTL freeze),
+both dies are fixed, and the routed smaller outline keeps the base's pins
+on the west, east and south edges, as the committed pin plans in
+`doc/pins/` give them. The smaller outline is drawn in
 [doc/images/layout-b0.png](doc/images/layout-b0.png).
 
 ## Targets and results
 
-Sign-off figures come from the whole runs of r21 (commit ab0e535) on the
-layouts of r18, whose stage inputs have not changed since commit 878d891,
-so this commit's flow rebuilds them; the other figures name their run
-(records in `runs/`). Paths through the
-banks rest on their typical-only timing view and are estimates.
+Sign-off figures come from the whole runs of r24 (commit 0e5dbf0); the
+other figures name their run (records in `runs/`). Paths through the banks
+rest on their typical-only timing view and are estimates.
 
 | target | specification | base | smaller outline | run |
 |---|---|---|---|---|
-| core clock, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.019 ns | setup slack +0.600 ns | +0.516 ns | r21 sign-off |
-| hold at ff_n40C_1v95 | >= 0 | +0.067 ns | +0.092 ns | r21 sign-off |
-| APB clock | 20 ns, 0.6 ns uncertainty | met (the slack above is the worst of both) | met | r21 sign-off |
-| scan shift, 25 MHz, eight chains | no miss | setup +14.15 ns; 8 chains of 1,575 | +13.31 ns; 8 chains of 1,575 | r21 sign-off; r18 scan check |
-| clock insertion delay, every corner | <= 3.5 ns | 3.024 ns at ss (skew 0.758 ns) | 3.292 ns at ss (skew 0.896 ns) | r18 clock tree check |
-| static IR drop per rail | <= 3% | 0.04% (0.64 mV) from ideal met5 pins | 0.04% (0.64 mV) | r21 sign-off |
-| result latency | <= 480 cycles | 310 worst, 286 in the workload | same netlist | r21 sign-off bench |
-| cells | about 38,000, at most 76,000 | 39,243 synthesized | same netlist | r21 sign-off size |
-| utilization (taps and clock tree in) | 40% base, 47% smaller | 40.8% | 47.5% | r18 routed floorplan check |
-| outline | 2:1, long side north | 2,544 x 1,272 um | 2,544 x 1,174.08 um | r18 |
-| signals on met1 to met4 | met5 for power only | met1 to met4 | met1 to met4 | r21 sign-off routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r21 sign-off |
-| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same RTL | r21 sign-off |
-| pins | W, E, S at base coordinates; N same x and order | | match | r18 routed floorplan check; r21 frozen |
-| power (workload, tt) | | 119.4 mW | 121.2 mW | r21 sign-off |
+| core clock, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.019 ns | setup slack +0.600 ns | +0.516 ns | r24 sign-off |
+| hold at ff_n40C_1v95 | >= 0 | +0.095 ns | +0.102 ns | r24 sign-off |
+| APB clock | 20 ns, 0.6 ns uncertainty | met (the slack above is the worst of both) | met | r24 sign-off |
+| scan shift, 25 MHz, eight chains | no miss | setup +14.15 ns; 8 chains of 1,575 | +13.31 ns; 8 chains of 1,575 | r24 sign-off and scan check |
+| clock insertion delay, every corner | <= 3.5 ns | 3.260 ns at ss (skew 0.830 ns) | 3.495 ns at ss (skew 0.992 ns) | r24 clock tree check, sign-off's max RC and 5% OCV |
+| static IR drop per rail | <= 3% | 0.04% (0.64 mV) from ideal met5 pins | 0.04% (0.64 mV) | r24 sign-off |
+| result latency | <= 480 cycles | 310 worst, 286 in the workload | same netlist | r24 sign-off bench |
+| cells | about 38,000, at most 76,000 | 39,243 synthesized | same netlist | r24 sign-off size |
+| utilization (taps and clock tree in) | 40% base, 47% smaller | 40.9% | 47.6% | r24 routed floorplan check |
+| outline | 2:1, long side north; die area 3.225 to 3.31 mm2 base, 2.98 to 3.052 mm2 smaller | 2,544 x 1,272 um (3.236 mm2) | 2,544 x 1,174.08 um (2.987 mm2) | r24 sign-off goals |
+| signals on met1 to met4 | met5 for power only | met1 to met4 | met1 to met4 | r24 sign-off routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r24 sign-off |
+| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same RTL | r24 sign-off |
+| pins | W, E, S at base coordinates; N same x and order | as the pin plan | match, and as the pin plan | r24 routed floorplan check |
+| power (workload, tt) | | 119.4 mW | 121.2 mW | r24 sign-off |
 
 The IR figure assumes ideal supplies on every met5 pin shape of the block,
 since met5 is the chip's grid, so it is the block's own share of the drop.
-The mutant check caught 93.3% of all mutants and 85% of those in
-control logic (bars 85% and 70%).
+The mutant check caught 28 of the 30 mutants drawn from all logic (93.3%)
+and 17 of the 20 drawn from control logic (85%), against bars of 85% and
+70%.
 
 ## Build and test
 
@@ -80,15 +78,21 @@ NETLIST=...`.
 
 ## Open items and known weaknesses
 
-- The clock tree's insertion delay leaves 0.48 ns (base) and 0.21 ns
-  (smaller outline) below the 3.5 ns limit at ss.
-- Hold slack at ff is +0.067 ns (base) and +0.092 ns (smaller); the
-  banks' hold figures rest on their typical-only view.
-- Five of the 30 mutants survive the bench. Two are equivalent to the
-  RTL and three change nothing at the ports (run r20), but all five count
+- The clock tree's latest sink at ss lies 0.24 ns (base) and 5 ps (smaller
+  outline) inside the 3.5 ns limit, timed with sign-off's maximum RC and
+  5% OCV. Two tree changes were tried and moved it later (run r23); the
+  plan, section Clock tree, says why the margin stands.
+- Hold slack at ff is +0.095 ns (base) and +0.102 ns (smaller), and paths
+  into the banks rest on their typical-only view.
+- The banks' address and mask pins see up to 0.093 ns of transition at ss,
+  beyond the 0.04 ns top of the banks' tables, so their delays are
+  extrapolated.
+- Five mutants survive the bench: two of the 30 drawn from all logic and
+  three of the 20 drawn from control logic. Two are equivalent to the RTL
+  and three change nothing at the ports (run r20), but all five count
   against the score.
-- The timing views are of the functional mode, use one nominal extraction
-  at every corner, and leave out exceptions with `-through` or `-to`.
+- The timing views are of the functional mode and leave out exceptions
+  with `-through` or `-to`.
 - The IR figure leaves out the chip's own grid and bumps.
 
 ## Tools
