@@ -342,7 +342,7 @@ RC for the fast one. The router's own extraction reads about 5% more
 capacitance on the same wires, which put the base's setup slack 0.14 ns
 below sign-off's and its hold slack 0.02 ns above it (run r22). With the
 sign-off extractor the stage reads the figures of the last whole sign-off
-run of the unchanged layout to the picosecond.
+run of the unchanged layout within 2 ps.
 
 The stage fixes slew, capacitance and fanout first, then setup, then hold,
 as section 3.5 of that document orders them, and only with the transforms

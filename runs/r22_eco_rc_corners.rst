@@ -60,8 +60,12 @@ stopped there::
      - 663,887 um2, 40.9%
      - 655,165 um2, 47.6%
 
-The flow's post-route figures now come within 1 ps of sign-off's on the
-same layouts, against 80 ps (setup) and 22 ps (hold) before. Every
+Before the ECO the flow's post-route figures came within 2 ps of the
+whole sign-off runs of r21 on the same routing, against 80 ps (setup) and
+22 ps (hold) with the router's extraction. After the ECO, sign-off (r24)
+read the base's worst hold at an input port, 5 ps under the flow's worst
+endpoint, because it places the port budget's reference 38 ps earlier
+(see r24). Every
 endpoint under the hold margin was a scan data input between neighbouring
 flip-flops, where the repair before routing aims at 0.1 ns on estimated
 wires and the routed wires at minimum RC take up to 35 ps of it. The

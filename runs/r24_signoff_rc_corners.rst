@@ -81,10 +81,11 @@ gate.
 
 Base, hold at ff, +0.095 ns: from the input ``res_ready`` to
 ``u_res_queue.spare_valid``, through the port buffer, one ``o2bb2a`` and
-one hold buffer (0.26 ns). The port's input delay counts from the mean
-clock arrival (0.98 ns) and the capture flip-flop's clock arrives at
-1.15 ns. The ECO stage, which times the same port with the flow's
-constraints, read this endpoint at +0.1006 ns.
+one hold buffer (0.26 ns). The port's input delay counts from the clock arrival at the constraints'
+reference register, which sign-off puts at 0.98 ns and the flow's timing,
+with the same parasitics, at 1.02 ns. The flow therefore read this path
+at +0.134 ns, above the ECO's hold margin, and the ECO left it; the
+capture flip-flop's clock arrives at 1.15 ns in both.
 
 Smaller outline, hold at ff, +0.102 ns: from
 ``u_correlator.g_tap[85].u_tap.shadow_i[9]`` straight to
