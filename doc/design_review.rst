@@ -6,17 +6,22 @@ requirements and the plan, and again by a second reading of the plan and the
 requirements. Each row below is a case that failed in the plan as it stood,
 with the fix that the plan and the specification (:doc:`interface`) now
 carry and the test or run that covers it. Testbench runs are named by their
-plusargs.
+plusargs. Each fault in the last column is a deliberate test bug that puts
+its case back into the RTL. The fault check of the sign-off command plants
+it in a copy of the project and expects the covering run to fail. The
+cases that only the layout can show name the check that shows them
+instead.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 36 7 30 20
+   :widths: 6 30 7 26 17 14
 
    * - ID
      - failing case
      - severity
      - fix
      - covered by
+     - fault
    * - DR-1
      - 64 groups, 8 per subset, direct path at 31 on I and Q: the coherent
        sum's magnitude reaches 95,232 (worst case 393,216) and wraps a
@@ -26,12 +31,14 @@ plusargs.
      - The coherent sum is divided by 8 before the magnitude (at most
        49,152); floors and peak use the same scale.
      - bench ``test=fullscale``
+     - ``dr1_unscaled_sum``
    * - DR-2
      - Peak at tap 110, first path at tap 30: a 16-entry envelope wraps at
        distance 64 and rejects the true path.
      - high
      - TAPS/4 envelope entries, one for every 4 taps of distance.
      - bench ``test=search``
+     - ``dr2_short_envelope``
    * - DR-3
      - At 96 taps a fixed 32-tap bank map sends lanes 0 and 1 to bank 0 in
        one cycle and leaves banks 3 and 7 empty.
@@ -39,12 +46,14 @@ plusargs.
      - Q = TAPS/4 taps per bank at ``{subset, tap - Qq}``; the floor pass
        takes TAPS cycles.
      - ``make -f tb/bench.mk bench-taps128`` (the block is built at 96)
+     - ``dr3_fixed_bank_map``
    * - DR-4
      - Peak at 70, true path at 30, nine local maxima between 41 and 69:
        keeping the eight nearest the peak reports the path 14 taps late.
      - medium
      - The eight earliest qualifying taps are kept.
      - bench ``test=search``
+     - ``dr4_nearest_candidates``
    * - DR-5
      - The cycle table gave the verifier both ports, the memory section
        port 1 only, which cuts the latency margin from 80 to 48 cycles.
@@ -53,6 +62,7 @@ plusargs.
        holds.
      - bench ``test=search`` (eight candidates, all rejected), figure
        ``result_latency_cycles``
+     - ``dr5_port1_verifier``
    * - DR-6
      - With ``res_ready`` low and back-to-back 4-group packets, a set is
        handed over while the search still holds the other, and a first
@@ -61,6 +71,7 @@ plusargs.
      - Hand over only when the search has released the other set; a packet
        that starts with no free set is dropped whole, counted and flagged.
      - bench ``test=backpressure``
+     - ``dr6_early_handover``
    * - DR-7
      - A core reset after a header and one polarity byte: the next byte is
        taken as a header and the stream never realigns.
@@ -68,6 +79,7 @@ plusargs.
      - ``sts_head`` marks headers; after a reset or a framing error bytes
        are dropped until a first-group header and the next result says so.
      - bench ``test=resets``
+     - ``dr7_no_header_hunt``
    * - DR-8
      - ``presetn`` falls after the core captured a write request and
        clears its address and data; a core reset shorter than a ``pclk``
@@ -77,6 +89,7 @@ plusargs.
        reset; the APB side starts no transfer until the acknowledge is low;
        its view of the core reset is set asynchronously.
      - bench ``test=registers``
+     - ``dr8_sampled_core_reset``
    * - DR-9
      - The banks' address and mask pins carry a 40 ps transition limit that
        no sky130hd cell meets at ss, on up to 160 pins.
@@ -85,6 +98,8 @@ plusargs.
        pins, its slew budgeted in the SDC, and the pins are listed as macro
        pins whose limit no cell meets.
      - sign-off electrical check at ss
+     - sign-off electrical check at ss on the bank address and mask pins,
+       listed as macro pins
    * - DR-10
      - With symmetric columns the east end holds 58 to 76% local density in
        the smaller outline while a west margin stays empty.
@@ -94,12 +109,14 @@ plusargs.
        the floor pass lies beside it.
      - placement of both outlines (run r07), with region densities from
        the floorplan check
+     - region densities of the floorplan check (``make check-floorplan``)
    * - DR-11
      - The bank LEF obstructs met4 over 97% of its area, so met4 straps
        cannot cross the banks.
      - low
      - Only met5 crosses a bank, dropped by via4 onto its met4 stripes at
        its edges.
+     - sign-off grid and IR checks
      - sign-off grid and IR checks
    * - R2-1
      - After a core reset, or a packet that the demodulator misses, bytes
@@ -111,6 +128,7 @@ plusargs.
        discarded up to the packet's first header; bytes outside a packet
        are discarded.
      - bench ``test=resets``
+     - ``r2_1_stale_bytes_kept``
    * - R2-2
      - ``smp_valid`` falls after the last STS sample, the last 16 windows
        never complete, and the next packet's beats finish them.
@@ -118,6 +136,7 @@ plusargs.
      - The delay line shifts every cycle and a beat with ``smp_valid`` low
        enters as zeros.
      - bench ``test=stream``
+     - ``r2_2_valid_beats_only``
    * - R2-3
      - ``sts_valid`` low for 150 cycles in mid-packet: pulses fall due
        without polarities and a wrong first path leaves with no flag.
@@ -125,6 +144,7 @@ plusargs.
      - A group whose bytes come too late ends the packet with status
        UNDERRUN.
      - bench ``test=stream``
+     - ``r2_3_no_underrun``
    * - R2-4
      - The asynchronously set core-reset flag changes inside the APB state
        logic and can give ready without error for a lost write.
@@ -132,6 +152,7 @@ plusargs.
      - The flag passes through two ``pclk`` flip-flops before any APB
        logic; the core's request synchronizer resets to 1.
      - bench ``test=resets``
+     - ``r2_4_request_sync_reset_low``
    * - R2-5
      - A CIR readback spans a set release and mixes two packets with no
        error.
@@ -139,3 +160,4 @@ plusargs.
      - SETn carries the packet number and a complete flag, updated before
        the set's first write; software reads them before and after.
      - bench ``test=readback``
+     - ``r2_5_late_set_status``
