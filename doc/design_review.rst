@@ -161,3 +161,15 @@ instead.
        the set's first write; software reads them before and after.
      - bench ``test=readback``
      - ``r2_5_late_set_status``
+
+Three faults put back only part of their case. DR-3's fixed map of 32
+taps a bank is the correct map at 128 taps, so its fault fixes the map
+at the built size of 24 taps a bank, where the bench at 128 taps catches
+it. DR-8's fault restores only the missed short core reset. A cleared
+address or data register names the read-only identification register in
+this register map, so that half of the case passed the bench as a fault
+and has no entry. R2-4's fault restores only the request synchronizer's
+reset value. The flag read without its synchronizer is a metastability
+hazard that a zero-delay simulation cannot show, and the sign-off
+crossing check lists that path with its reason rather than proving it, so
+no test shows that half of the case.
