@@ -6,7 +6,9 @@ run has a record beside it. Runs r00 to r07 went to detailed placement with idea
 and later runs through the clock tree and routing with propagated clocks, a row for each
 stage. Timing is taken at ``ss_100C_1v60`` (setup) and ``ff_n40C_1v95`` (hold) with 5% OCV
 on 8 threads, on placement estimates up to the tree, global routes at ``global_route`` and
-extracted wires at ``detail_route``. Rows of stage ``signoff`` give the figures of a whole
+extracted wires at ``detail_route`` and ``eco``. From r22 on the routed wires are extracted
+as sign-off extracts them, at maximum RC for ss and minimum RC for ff, and rows of stage
+``eco`` give the figures after the timing ECO. Rows of stage ``signoff`` give the figures of a whole
 run of the sign-off command on that layout, which extracts and times it afresh; excerpts of
 those runs are in ``signoff/``, and ``signoff.csv`` holds the figures its record check
 compares.
