@@ -14,7 +14,8 @@ The project's own checks ran beside them (``make signoff-own``, 645 s)::
     SIGNOFF PASS sts_fpv_b0: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The record check wrote the new figures and compared none, since figures
-moved. The excerpts in ``signoff/`` are of these runs.
+moved. The excerpts ``signoff/r24_sts_fpv.txt`` and
+``signoff/r24_sts_fpv_b0.txt`` are of these runs.
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +89,9 @@ at +0.134 ns, above the ECO's hold margin, and the ECO left it; the
 capture flip-flop's clock arrives at 1.15 ns in both.
 
 Smaller outline, hold at ff, +0.102 ns: from
-``u_correlator.g_tap[85].u_tap.shadow_i[9]`` straight to
-``u_correlator.g_tap[84].u_tap.accumulator_i[5]``. The two registers sit
+``u_correlator.g_tap[85].u_tap.shadow_i[9]`` straight to the scan data
+input of ``u_correlator.g_tap[84].u_tap.accumulator_i[5]``, its neighbour
+in the scan chain. The two registers sit
 behind different clock gates of the same cluster, whose branches differ
 by 0.17 ns.
 

@@ -11,44 +11,99 @@ stepping's shorter outline from the same frozen netlist.
 
 ![Routed base outline, 2,544 x 1,272 um](doc/images/layout.png)
 
-Both outlines are **signed off**: whole runs of the sign-off command at
-commit 0e5dbf0 gave `SIGNOFF PASS` on each outline with every check
-passed, the outline goals included (run r24, excerpts in `runs/signoff/`).
-The RTL is frozen at commit 76da4d7 (see the plan, section RTL freeze),
-both dies are fixed, and the routed smaller outline keeps the base's pins
-on the west, east and south edges, as the committed pin plans in
-`doc/pins/` give them. The smaller outline is drawn in
-[doc/images/layout-b0.png](doc/images/layout-b0.png).
+Both outlines are **signed off** and released as **release 1.0** (commit
+7538df2): a clean-clone `make signoff` with the sign-off command's release
+bars gave `SIGNOFF PASS` on each outline with every check passed and
+nothing pending, the outline goals, the recorded figures and the design
+review's faults included (run r25, excerpts in `runs/signoff/`). The RTL is
+frozen at commit 76da4d7 (see the plan, section RTL freeze), both dies are
+fixed, and the routed smaller outline keeps the base's pins on the west,
+east and south edges, as the committed pin plans in `doc/pins/` give them.
+The smaller outline is drawn in
+[doc/images/layout-b0.png](doc/images/layout-b0.png). What stays open is
+listed under known weaknesses below.
 
 ## Targets and results
 
-Sign-off figures come from the whole runs of r24 (commit 0e5dbf0); the
+Sign-off figures come from the release run r25 (commit 7538df2), which
+repeated those of the recorded whole runs of r24 on the same layouts; the
 other figures name their run (records in `runs/`). Paths through the banks
 rest on their typical-only timing view and are estimates.
 
 | target | specification | base | smaller outline | run |
 |---|---|---|---|---|
-| core clock, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.019 ns | setup slack +0.600 ns | +0.516 ns | r24 sign-off |
-| hold at ff_n40C_1v95 | >= 0 | +0.095 ns | +0.102 ns | r24 sign-off |
-| APB clock | 20 ns, 0.6 ns uncertainty | met (the slack above is the worst of both) | met | r24 sign-off |
-| scan shift, 25 MHz, eight chains | no miss | setup +14.15 ns; 8 chains of 1,575 | +13.31 ns; 8 chains of 1,575 | r24 sign-off and scan check |
-| clock insertion delay, every corner | <= 3.5 ns | 3.260 ns at ss (skew 0.830 ns) | 3.495 ns at ss (skew 0.992 ns) | r24 clock tree check, sign-off's max RC and 5% OCV |
-| static IR drop per rail | <= 3% | 0.04% (0.64 mV) from ideal met5 pins | 0.04% (0.64 mV) | r24 sign-off |
-| result latency | <= 480 cycles | 310 worst, 286 in the workload | same netlist | r24 sign-off bench |
-| cells | about 38,000, at most 76,000 | 39,243 synthesized | same netlist | r24 sign-off size |
-| utilization (taps and clock tree in) | 40% base, 47% smaller | 40.9% | 47.6% | r24 routed floorplan check |
-| outline | 2:1, long side north; die area 3.225 to 3.31 mm2 base, 2.98 to 3.052 mm2 smaller | 2,544 x 1,272 um (3.236 mm2) | 2,544 x 1,174.08 um (2.987 mm2) | r24 sign-off goals |
-| signals on met1 to met4 | met5 for power only | met1 to met4 | met1 to met4 | r24 sign-off routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r24 sign-off |
-| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same RTL | r24 sign-off |
-| pins | W, E, S at base coordinates; N same x and order | as the pin plan | match, and as the pin plan | r24 routed floorplan check |
-| power (workload, tt) | | 119.4 mW | 121.2 mW | r24 sign-off |
+| core clock, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty | 12.019 ns | setup slack +0.600 ns | +0.516 ns | r25 sign-off |
+| hold at ff_n40C_1v95 | >= 0 | +0.095 ns | +0.102 ns | r25 sign-off |
+| APB clock | 20 ns, 0.6 ns uncertainty | met (the slack above is the worst of both) | met | r25 sign-off |
+| scan shift, 25 MHz, eight chains | no miss | setup +14.15 ns; 8 chains of 1,575 | +13.31 ns; 8 chains of 1,575 | r25 sign-off and scan check |
+| clock insertion delay, every corner | <= 3.5 ns | 3.260 ns at ss (skew 0.830 ns) | 3.495 ns at ss (skew 0.992 ns) | r25 clock tree check, sign-off's max RC and 5% OCV |
+| static IR drop per rail | <= 3% | 0.04% (0.64 mV) from ideal met5 pins | 0.04% (0.64 mV) | r25 sign-off |
+| result latency | <= 480 cycles | 310 worst, 286 in the workload | same netlist | r25 sign-off bench |
+| cells | about 38,000, at most 76,000 | 39,243 synthesized | same netlist | r25 sign-off size |
+| utilization (taps and clock tree in) | 40% base, 47% smaller | 40.9% | 47.6% | r25 routed floorplan check |
+| outline | 2:1, long side north; die area 3.225 to 3.31 mm2 base, 2.98 to 3.052 mm2 smaller | 2,544 x 1,272 um (3.236 mm2) | 2,544 x 1,174.08 um (2.987 mm2) | r25 sign-off goals |
+| signals on met1 to met4 | met5 for power only | met1 to met4 | met1 to met4 | r25 sign-off routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r25 sign-off |
+| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | same RTL | r25 sign-off |
+| pins | W, E, S at base coordinates; N same x and order | as the pin plan | match, and as the pin plan | r25 routed floorplan check |
+| power (workload, tt) | | 119.4 mW | 121.2 mW | r25 sign-off |
 
 The IR figure assumes ideal supplies on every met5 pin shape of the block,
 since met5 is the chip's grid, so it is the block's own share of the drop.
 The mutant check caught 28 of the 30 mutants drawn from all logic (93.3%)
 and 17 of the 20 drawn from control logic (85%), against bars of 85% and
 70%.
+
+## Release 1.0
+
+Release 1.0 is commit 7538df2. From a clean clone of it, `make signoff
+SIGNOFF_ARGS=--release SIGNOFF_RUN=r25` rebuilt both outlines from the RTL
+to GDS, ran the project's own checks and the sign-off command with its
+release bars on both outlines, and packed the hand-off, in 60
+minutes on 15 cores (run r25). Both outlines gave `SIGNOFF PASS` with
+nothing pending, the design review's 13 faults caught and the recorded
+figures of r24 repeated.
+
+`make handoff` writes one folder for each outline under `build/handoff/`,
+with a manifest of checksums that names the commit and the sign-off run:
+
+| folder | contents |
+|---|---|
+| `layout/` | GDS, routed database (ODB and DEF), pin plan |
+| `views/` | LEF abstract, netlist with and without supplies, Liberty and SPEF at ss (max RC), tt (nominal) and ff (min RC) |
+| `constraints/` | resolved SDC of the functional and scan-shift modes |
+| `records/` | the sign-off report and excerpt, and the table of runs |
+
+[doc/integration.rst](doc/integration.rst) says how to take an outline
+into the top and what the views leave out. Nothing in the package is
+committed; the pin plans are also in `doc/pins/`.
+
+Known weaknesses:
+
+- The banks have a typical-only timing view, so every path through a bank
+  is an estimate, and their address and mask pins see up to 0.093 ns of
+  transition at ss, beyond the 0.04 ns top of their tables, so those
+  delays are extrapolated.
+- The clock tree's latest sink at ss lies 0.24 ns (base) and 5 ps (smaller
+  outline) inside the 3.5 ns limit, timed with sign-off's maximum RC and
+  5% OCV. Two tree changes were tried and moved it later (run r23); the
+  plan, section Clock tree, says why the margin stands.
+- Hold slack at ff is +0.095 ns (base) and +0.102 ns (smaller).
+- Five mutants survive the bench: two of the 30 drawn from all logic and
+  three of the 20 drawn from control logic. Two are equivalent to the RTL
+  and three change nothing at the ports (run r20), but all five count
+  against the score.
+- Three review faults put back only part of their case (see the design
+  review), and the flag read without its synchronizer in R2-4 is shown by
+  no test.
+- The IR figure assumes ideal supplies on the block's met5 pins and leaves
+  out the chip's own grid and bumps.
+- The timing views are of the functional mode and leave out exceptions
+  with `-through` or `-to`.
+
+To rebuild, clone the release commit, make `build/` (a link to a roomy
+folder serves), and run the command above; `make check` alone takes about
+ten minutes.
 
 ## Build and test
 
@@ -59,41 +114,24 @@ The test command is
 It confirms the tools, runs the sign-off command's lock, design, bench,
 coverage and mutant checks, synthesizes, places both outlines with their
 floorplan, scan and pin checks, proves the placed netlist equal to the RTL
-and runs the early sign-off of both outlines (19 minutes in a clean clone
-of the commit of run r21, on 15 cores shared with two sign-off runs).
+and runs the early sign-off of both outlines (11 minutes in a clean clone
+of the release commit, on 15 cores shared with the release run).
 
-`make signoff` rebuilds both outlines to GDS, runs the project's own clock
-tree, routed floorplan and pin, scan shift and four-state reset checks,
-writes the hand-off views and then runs the sign-off command on each outline
-(about two hours). `make views VARIANT=base|b0` writes the hand-off views
-(LEF abstract, netlists, SPEF, resolved SDC of both modes, and Liberty at
-ss, tt and ff) into `build/views/`; see
-[doc/integration.rst](doc/integration.rst). Other targets: `make synth`,
-`make place|route|final|gds VARIANT=base|b0`, `make check-netlist`, `make
-bench` (all testbench runs in Verilator), `make -f tb/bench.mk
-bench-taps128` (model and bench at 128 taps), `make equivalence
-NETLIST=...`.
+`make signoff` rebuilds both outlines to GDS side by side, through the
+timing ECO stage, then runs the project's own checks (clock tree at
+sign-off's RC corners, routed floorplan and pin plans, equivalence of the
+final netlists, scan shift and four-state reset) beside the sign-off
+command on each outline, and ends with `make handoff`. Pass the sign-off
+command's arguments in `SIGNOFF_ARGS` (`--release`, `--record`) and the
+run's name in `SIGNOFF_RUN`. `make views VARIANT=base|b0` writes the
+hand-off views into `build/views/`, and `make pin-plans` writes the pin
+plans into `doc/pins/`; see [doc/integration.rst](doc/integration.rst).
+Other targets: `make synth`, `make place|route|eco|final|gds
+VARIANT=base|b0`, `make check-netlist`, `make bench` (all testbench runs
+in Verilator), `make -f tb/bench.mk bench-taps128` (model and bench at
+128 taps), `make equivalence NETLIST=...`.
 
 `build/` holds every generated file and is never committed.
-
-## Open items and known weaknesses
-
-- The clock tree's latest sink at ss lies 0.24 ns (base) and 5 ps (smaller
-  outline) inside the 3.5 ns limit, timed with sign-off's maximum RC and
-  5% OCV. Two tree changes were tried and moved it later (run r23); the
-  plan, section Clock tree, says why the margin stands.
-- Hold slack at ff is +0.095 ns (base) and +0.102 ns (smaller), and paths
-  into the banks rest on their typical-only view.
-- The banks' address and mask pins see up to 0.093 ns of transition at ss,
-  beyond the 0.04 ns top of the banks' tables, so their delays are
-  extrapolated.
-- Five mutants survive the bench: two of the 30 drawn from all logic and
-  three of the 20 drawn from control logic. Two are equivalent to the RTL
-  and three change nothing at the ports (run r20), but all five count
-  against the score.
-- The timing views are of the functional mode and leave out exceptions
-  with `-through` or `-to`.
-- The IR figure leaves out the chip's own grid and bumps.
 
 ## Tools
 
@@ -113,8 +151,8 @@ signed off.
 | `constraints/` | the SDC of the functional and scan-shift modes |
 | `flow/` | one layout script a stage, the hand-off views, settings and the two outlines |
 | `tools/` | the tool layer: synthesis script, make include, equivalence job |
-| `scripts/` | the floorplan, clock tree and netlist checks, and their support scripts |
+| `scripts/` | the floorplan, clock tree and netlist checks, the writers of the pin plans, hand-off manifest and sign-off excerpts, and their support scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `doc/` | the plan, the interface specification, the design review, the integration notes |
+| `doc/` | the plan, the interface specification, the design review, the integration notes, the pin plans and the layout pictures |
 | `runs/` | the table of runs, a record of each run that decided something, sign-off excerpts |
-| `tests/` | inputs and benches of the project's own checks |
+| `tests/` | inputs and benches of the project's own checks, and the design review's fault patches |
