@@ -25,6 +25,36 @@ foreach net [[ord::get_db_block] getNets] {
 if {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""} {
   puts "clock_arrivals: reading $::env(SPEF_IN)"
   read_spef $::env(SPEF_IN)
+
+  # Stop when the parasitics miss a clock net or part of any net
+  # A SPEF of another layout still loads, with warnings, and would leave
+  # the tree timed on wires it does not have.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts "clock_arrivals: no annotation report for $::env(SPEF_IN)"
+    exit 1
+  }
+  set clock_drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set clock_drivers [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+      }
+    }
+  }
+  set missing 0
+  foreach line [split $annotation "\n"] {
+    if {[dict exists $clock_drivers [string map {\\ {}} [string trim $line]]]} {
+      incr missing
+    }
+  }
+  if {$partial > 0 || $missing > 0} {
+    puts "clock_arrivals: $::env(SPEF_IN) leaves $missing clock drivers unannotated and $partial drivers in part"
+    exit 1
+  }
 } elseif {$routed} {
   puts "clock_arrivals: extracting the routed wires"
   define_process_corner -ext_model_index 0 X
