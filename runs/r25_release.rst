@@ -35,6 +35,25 @@ and each failed its bench run (the excerpt lists the message of each). A
 clean clone of the same commit passed ``make check`` in 647 s beside this
 run.
 
+Faults before the release
+-------------------------
+
+The design review's 13 faults were first planted against the bench of
+r24 (``signoff run --only faults`` on 4 cores). Six of them passed it, so
+the bench had missed their cases: DR-5 (the verifier on one port, whose
+results stay right but come late), DR-7, DR-8, R2-1, R2-4 and R2-5. The
+``resets`` run gained a group cut by a core reset and finished after the
+next start, a start while the queue still holds a cut packet, and short
+core resets during a write. ``registers`` gained eight 2 ns core resets
+just after a ``pclk`` edge, ``search`` holds the all-rejected case to the
+plan's cycle budget scaled to the tap count (328 cycles at 96 taps, where
+the RTL takes 310 and the fault 342), and ``readback`` reads SET0 while a
+new packet fills set 0. With these the faults run caught all 13 in 19
+minutes, the ten bench runs still pass on the RTL, and the mutant check
+kept its score and its five survivors. Two further variants passed the
+sharper bench and have no entry, since no zero-delay run can show them
+(see the design review).
+
 .. list-table::
    :header-rows: 1
 
@@ -53,6 +72,11 @@ run.
    * - faults caught
      - 13 of 13
      - none listed (same RTL)
+
+After the release, the clock tree check gained a stop for parasitics that
+do not fit the layout (commit 8c197ef). Run again on both release layouts
+it gave the same figures (3.260 ns and 3.495 ns at ss), and on the base
+with the smaller outline's SPEF it stopped as it should.
 
 Not run: a second release run on another machine, and any check of the
 package beyond its manifest.

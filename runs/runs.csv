@@ -51,5 +51,6 @@ r23_tree_trials,C2,b0,2544 x 1174,cts,0.446,0.000,13.099,0.099,,,,,trial A one r
 r23_tree_trials,C2,b0,2544 x 1174,cts,0.266,0.000,12.799,0.099,,,,,trial B taps on the nodes and a band buffer: latest sink 3.69 ns; not kept
 r24_signoff_rc_corners,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.095,,0,639451,40.9,whole run at 0e5dbf0 with --record: SIGNOFF PASS; goals passed; die 3.236e6 um2
 r24_signoff_rc_corners,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.102,,0,634738,47.6,whole run at 0e5dbf0 with --record: SIGNOFF PASS; goals passed; die 2.987e6 um2
+r25_release,C2,base,2544 x 1272,faults,,,,,,,,,before the release: 6 of 13 review faults passed the bench of r24; bench sharpened; then 13 of 13 caught
 r25_release,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.095,,0,639451,40.9,release 1.0: clean-clone make signoff with --release at 7538df2 in 60 min: SIGNOFF PASS; 13 faults caught; record compared
 r25_release,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.102,,0,634738,47.6,release 1.0: clean-clone make signoff with --release at 7538df2 in 60 min: SIGNOFF PASS; record compared
