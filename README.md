@@ -20,8 +20,11 @@ frozen at commit 76da4d7 (see the plan, section RTL freeze), both dies are
 fixed, and the routed smaller outline keeps the base's pins on the west,
 east and south edges, as the committed pin plans in `doc/pins/` give them.
 The smaller outline is drawn in
-[doc/images/layout-b0.png](doc/images/layout-b0.png). What stays open is
-listed under known weaknesses below.
+[doc/images/layout-b0.png](doc/images/layout-b0.png). Commits after the
+release add records and a stop in the clock tree check for parasitics that
+do not fit the layout; the layouts and every figure below are unchanged
+(see the record of r25). What stays open is listed under known weaknesses
+below.
 
 ## Targets and results
 
