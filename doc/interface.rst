@@ -331,15 +331,27 @@ Result
      - RESET
      - the first result since a core reset
    * - 55
-     -
-     - zero
+     - SATURATED
+     - a CIR entry of this packet clipped (from release 1.1; zero in release 1.0)
    * - 63:56
      - PACKET
      - the packet's number
 
 Packets are numbered from 0 after a core reset, in the order of their start
 beats, dropped ones included, modulo 256. With FRAMING or UNDERRUN, bits 49:0
-other than STATUS are zero. Results leave in packet order through a
+other than STATUS are zero, and so is SATURATED.
+
+SATURATED is set when at least one read-modify-write of the packet's group
+dumps clipped its I or Q total to -32768 or 32767, in any subset, tap or
+lane. The magnitudes, floors and the sidelobe test of such a packet no
+longer describe the channel, so treat its result with caution. A first-group
+write takes the group sum alone and never clips. With full-scale groups to
+one subset, 32 groups of +1024 clip (they reach +32768), 32 groups of -1024
+end exactly at -32768 and do not, and 33 of them do. The flag belongs to the
+CIR set that held the packet, so a packet filling the other set never
+changes it. A core reset clears it, and an APB reset leaves it. A release
+1.0 block always returns zero in bit 55, so read the ID register's version
+before you rely on it. Results leave in packet order through a
 two-entry queue. ``res_data`` holds still while ``res_valid`` is high and
 ``res_ready`` low.
 
@@ -363,7 +375,8 @@ Bits not listed read as zero and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 31:16 0x4650, 15:8 version 0x01, 7:0 TAPS
+     - 31:16 0x4650, 15:8 version (0x02 from release 1.1, where bit 55 of
+       the result is SATURATED; 0x01 in release 1.0), 7:0 TAPS
    * - 0x004
      - THRESH
      - RW
