@@ -374,3 +374,111 @@ worst hold slack at ff at +0.101 ns and +0.102 ns with no router
 violation. Hold into the banks' pins stayed above the margin and was not
 touched (at least 0.157 ns in the base and 0.134 ns in the smaller outline
 at sign-off, run r24).
+
+Saturation flag ECO (release 1.1)
+---------------------------------
+
+Release 1.1 adds the SATURATED flag in bit 55 of the result and version
+0x02 in the ID register (:doc:`interface`) as a functional ECO on both
+routed release databases, in the manner of "What is an ECO in Physical
+Design", section on functional ECOs. ``rtl/``, the testbench and the
+release flow stay as released, so ``make`` still rebuilds release 1.0. The
+change is a patch under ``eco/`` that make applies to a copy; the copy is
+synthesized as the reference of the ECO netlists, and its testbench is the
+release 1.1 bench. ``eco/eco1.tcl`` then edits each outline's database
+after its timing ECO stage, and the release's own timing ECO, finish, GDS
+and view stages run once more on the result in ``build/flow/base_eco1``
+and ``build/flow/b0_eco1``.
+
+Logic
+~~~~~
+
+The patch adds ten flip-flops. Each dump lane registers a clip event for
+each set (``clip_event[1:0]``) at the edge that ends a write whose I or Q
+total overflowed, and each set has a flag (``set_saturated``) in the set
+control. A flag clears when a packet is accepted into its set and sets on
+any lane's event for it. The search control puts the searched set's flag,
+zero for a failed packet, into bit 55, and the result queue's bit 55
+becomes an ordinary bit.
+
+The ECO script builds the same logic by hand in the database. Every new
+cell and connection is found by name, and the script stops if one is
+missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - taken from the release netlist
+   * - overflow of each lane
+     - two NOR gates a lane, one for each half
+     - the adders' own positive and negative overflow terms, the nets that
+       already select the saturated value
+   * - clip events
+     - one AND-OR-INVERT gate and one flip-flop for each lane and set
+     - the write enable of the set's bank for that lane, at the D pins of
+       the bank's mask registers
+   * - set flags
+     - a chain of OR gates that gathers each set's events from lane to
+       lane, the clear terms and one flip-flop a set
+     - the set control's state registers and the start mark
+       ``u_delay_line.marks[14]``
+   * - bit 55
+     - a multiplexer and an AND gate
+     - ``search_set`` and ``packet_status[1]`` of the search control
+   * - result queue
+     - one AND-OR gate ahead of each entry's D pin
+     - the queue's load terms of both entries
+   * - version
+     - one gate ahead of each of bits 8 and 9 of the response register
+     - the ID word's load term
+
+Synthesis folded bit 55's zero into the load logic of the queue's two
+bit-55 registers, which it kept, so there is no tie cell to remove: the new
+load term goes in ahead of their D pins. The overflow, load and ID terms
+are inner nets of the release netlist. They were picked by simulating both
+routed netlists with random register values and comparing every net with
+the patched RTL's terms, and they carry the same names and levels in both
+outlines. The equivalence checker proves each ECO netlist equal to the
+patched RTL.
+
+Placement and clocking
+~~~~~~~~~~~~~~~~~~~~~~
+
+New cells go into free rows beside the cells they connect to: the overflow
+gates, clip gates and clip flip-flops beside each lane's adders, between
+the tap array and the banks; the flags and their gates beside the set
+control; bit 55 beside the search control; the queue gates beside the
+queue's bit-55 registers at the east end; the version gates beside the
+response register. A buffer beside the driver takes each new load of a
+release net, so the release's own wires keep their slews. Each set's
+events are gathered from lane to lane, west to east, so one wire a set
+crosses the die to the set control, and nets over 500 um get buffers in
+line. The legalizer runs with every start cell locked.
+
+Each new flip-flop is clocked from the leaf of the nearest register of its
+own unit (a lane's ``sum_i`` registers, the set control's state), traced
+to the clock port through buffers alone, so none hangs below a clock gate.
+The tap array's gates are closed during the last group's dump, when a
+lone packet's only clip can happen, and the search gates are closed when
+a result enters the queue. Leaves that clock ``u_sts_rx.fill[4]`` and
+``u_fp_verify.envelope_high[4]``, the latest sinks of release 1.0, are
+never used. The asynchronous reset comes from the nearest register on the
+core reset.
+
+Scan and timing
+~~~~~~~~~~~~~~~
+
+Each new flip-flop goes into the nearest chain, ahead of the nearest flop
+on ``clk`` whose own shift input comes from another flop on ``clk``, so no
+lockup latch or port moves and the eight chains stay. The script writes
+the chain lengths for the scan shift check.
+
+Only the touched nets are routed again, on met1 to met4. The release's
+timing ECO stage then runs once more on each ECO database with the ECO
+variant's settings, which allow delay cells alone, so only the new scan
+hops and flag paths can be padded, with the release's 0.1 ns hold margin at
+ff. New cells alone are placed in it. Its cells and nets count in the
+ECO's targets: at most 200 cells added, at most 400 nets rerouted and no
+start cell moved, each a goal of the ECO's own sign-off configuration.

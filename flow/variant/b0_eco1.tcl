@@ -1,0 +1,10 @@
+# Smaller outline, saturation flag ECO
+
+source [file join [file dirname [info script]] b0.tcl]
+
+# Repair hold with delay cells alone
+# The timing ECO stage runs again on the ECO database, where only the new
+# scan hops and flag paths can miss, and plain buffers there would be sized
+# for drive rather than delay.
+lappend dont_use_cells sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__bufbuf_* \
+  sky130_fd_sc_hd__bufinv_* sky130_fd_sc_hd__inv_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_*
