@@ -4,6 +4,7 @@ all: place-both
 
 include tools/tools.mk
 include tb/bench.mk
+include eco/eco.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -277,19 +278,26 @@ flow-clean:
 	rm -rf build/flow/base build/flow/b0
 
 # Continuous integration
-# The test command: the function checks, both placements with their
-# floorplan checks, equivalence of the placed netlist and the early sign-off
-# of both outlines.
+# The test command: the function checks of release 1.0 and of the saturation
+# flag ECO, both placements with their floorplan checks, equivalence of the
+# placed netlist and the early sign-off of both outlines.
 CI_DIR ?= build/ci
 
-.PHONY: check check-function check-place check-equivalence check-early
+.PHONY: check check-function check-function-eco1 check-place check-equivalence check-early
 
-check: tools-check check-function check-place check-equivalence check-early
+check: tools-check check-function check-function-eco1 check-place check-equivalence check-early
 	@echo "check: passed"
 
 check-function:
 	@echo "check: lock, design, bench, coverage and mutants"
 	signoff run signoff/sts_fpv.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# Apply the ECO's patches before its bench, so that a patch that no longer
+# fits a released source fails here.
+check-function-eco1:
+	@echo "check: lock, design and bench of the saturation flag ECO"
+	$(MAKE) eco-src
+	signoff run signoff/sts_fpv_eco1.toml --only lock,design,bench --out $(CI_DIR)/eco1-function
 
 check-place:
 	$(MAKE) flow-ci
@@ -362,24 +370,35 @@ check-equivalence-final: build/flow/$(VARIANT)/final.odb
 	$(MAKE) equivalence NETLIST=build/flow/$(VARIANT)/final.v EQ_DIR=build/eq-final-$(VARIANT)
 
 # Sign-off
-# Rebuild both outlines to GDS side by side, then run the project's own
-# layout and netlist checks beside the sign-off command on each outline, and
-# package both. The two sign-off runs write runs/signoff.csv at their ends,
-# so record figures (--record) from one outline at a time.
+# Rebuild both outlines of release 1.0 to GDS side by side, each followed by
+# its saturation flag ECO (release 1.1). Then sign off the two releases one
+# after the other, each outline's sign-off run beside the other's and beside
+# the project's own layout and netlist checks, and package all four layouts.
+# The sign-off runs write runs/signoff.csv at their ends, so record figures
+# (--record) from one configuration at a time, with its signoff-run target.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
+SIGNOFF_VARIANTS = base b0 base_eco1 b0_eco1
+SIGNOFF_NAME_base = sts_fpv
+SIGNOFF_NAME_b0 = sts_fpv_b0
+SIGNOFF_NAME_base_eco1 = sts_fpv_eco1
+SIGNOFF_NAME_b0_eco1 = sts_fpv_b0_eco1
 
-.PHONY: signoff signoff-layout-base signoff-layout-b0 signoff-own signoff-run-base signoff-run-b0
+.PHONY: signoff signoff-layout-base signoff-layout-b0 signoff-own signoff-own-eco1 $(addprefix signoff-run-,$(SIGNOFF_VARIANTS))
+.PHONY: check-routed-floorplan-eco1 check-reset-x-eco1
 
 signoff:
 	$(MAKE) $(FLOW_NETLIST) $(BANK_VIEW) $(BANK_ABSTRACT)
+	$(MAKE) eco-synth
 	$(MAKE) -j 2 signoff-layout-base signoff-layout-b0
 	$(MAKE) -j 3 signoff-own signoff-run-base signoff-run-b0
+	$(MAKE) -j 3 signoff-own-eco1 signoff-run-base_eco1 signoff-run-b0_eco1
 	$(MAKE) handoff
 
 signoff-layout-base signoff-layout-b0:
 	$(MAKE) final gds VARIANT=$(@:signoff-layout-%=%)
+	$(MAKE) eco1-layout VARIANT=$(@:signoff-layout-%=%)
 
 signoff-own:
 	$(MAKE) check-route FLOW_THREADS=2
@@ -390,23 +409,60 @@ signoff-own:
 	$(MAKE) views VARIANT=base FLOW_THREADS=2
 	$(MAKE) views VARIANT=b0 FLOW_THREADS=2
 
-signoff-run-base:
-	signoff run signoff/sts_fpv.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/sts_fpv
+# Own checks of the ECO layouts
+signoff-own-eco1:
+	$(MAKE) check-clock-tree VARIANT=base_eco1 FLOW_THREADS=2
+	$(MAKE) check-clock-tree VARIANT=b0_eco1 FLOW_THREADS=2
+	$(MAKE) check-routed-floorplan-eco1
+	$(MAKE) eco1-equivalence VARIANT=base THREADS=2
+	$(MAKE) eco1-equivalence VARIANT=b0 THREADS=2
+	$(MAKE) check-scan check-reset-x-eco1 VARIANT=base_eco1 THREADS=2
+	$(MAKE) check-scan check-reset-x-eco1 VARIANT=b0_eco1 THREADS=2
+	$(MAKE) views VARIANT=base_eco1 FLOW_THREADS=2
+	$(MAKE) views VARIANT=b0_eco1 FLOW_THREADS=2
 
-signoff-run-b0:
-	signoff run signoff/sts_fpv_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/sts_fpv_b0
+# Hold each ECO layout to its outline's release pin plans
+# The check reads the outline's own settings, since the ECO's variant file
+# reaches them through a source command, which the check does not follow.
+check-routed-floorplan-eco1: build/flow/base_eco1/final.odb build/flow/b0_eco1/final.odb
+	scripts/check_floorplan build/flow/base_eco1/final.def --variant base --stage routed \
+	  --pin-plan doc/pins/sts_fpv_base.csv
+	scripts/check_floorplan build/flow/b0_eco1/final.def --variant b0 --stage routed \
+	  --pin-plan doc/pins/sts_fpv_base.csv --pin-plan doc/pins/sts_fpv_b0.csv
+
+# Check the four-state reset of an ECO netlist
+# The ECO's ID register reads version 0x02, so the check runs a copy of the
+# reset bench that expects it.
+ECO_RESET_BENCH = $(ECO_DIR)/netlist/reset_x_tb.sv
+
+$(ECO_RESET_BENCH): tests/netlist/reset_x_tb.sv
+	@mkdir -p $(@D)
+	sed "s/ID_UPPER = 24'h465001;/ID_UPPER = 24'h465002;/" $< > $@
+	@grep -q "ID_UPPER = 24'h465002;" $@ || { echo "check: $< has no version 0x01 ID to change"; rm -f $@; exit 1; }
+
+check-reset-x-eco1: build/flow/$(VARIANT)/final.v $(ECO_RESET_BENCH)
+	scripts/check_reset_x $< $(NETLIST_CHECK_ARGS) --bench $(ECO_RESET_BENCH) --work $(NETLIST_CHECK_DIR)/$(VARIANT)
+
+$(addprefix signoff-run-,$(SIGNOFF_VARIANTS)): signoff-run-%:
+	signoff run signoff/$(SIGNOFF_NAME_$*).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME_$*)
 
 # Hand-off package
-# One folder for each outline, with a manifest of checksums that names the
-# commit and the sign-off run, and holds the layout to the one signed off.
+# One folder for each outline of release 1.0 (base, b0) and of release 1.1
+# (base_eco1, b0_eco1), with a manifest of checksums that names the commit
+# and the sign-off run, and holds the layout to the one signed off. The
+# excerpt is written from the packed report, so it is of the same run.
 HANDOFF_DIR ?= build/handoff
 SIGNOFF_RUN ?=
-SIGNOFF_NAME_base = sts_fpv
-SIGNOFF_NAME_b0 = sts_fpv_b0
+PIN_PLAN_base = base
+PIN_PLAN_b0 = b0
+PIN_PLAN_base_eco1 = base
+PIN_PLAN_b0_eco1 = b0
 
 handoff:
 	$(MAKE) handoff-outline VARIANT=base
 	$(MAKE) handoff-outline VARIANT=b0
+	$(MAKE) handoff-outline VARIANT=base_eco1
+	$(MAKE) handoff-outline VARIANT=b0_eco1
 
 .PHONY: handoff-outline
 handoff-outline: views
@@ -415,13 +471,16 @@ handoff-outline: views
 	cp build/flow/$(VARIANT)/final.gds $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv.gds
 	cp build/flow/$(VARIANT)/final.def $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv.def
 	cp build/flow/$(VARIANT)/final.odb $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv.odb
-	cp doc/pins/sts_fpv_$(VARIANT).csv $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv_pins.csv
+	cp doc/pins/sts_fpv_$(PIN_PLAN_$(VARIANT)).csv $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv_pins.csv
 	cp build/views/$(VARIANT)/sts_fpv.lef build/views/$(VARIANT)/sts_fpv.v build/views/$(VARIANT)/sts_fpv_pg.v \
 	  $(foreach c,$(VIEW_CORNERS),build/views/$(VARIANT)/sts_fpv_$(c).lib build/views/$(VARIANT)/sts_fpv_$(c).spef) \
 	  $(HANDOFF_DIR)/$(VARIANT)/views/
 	cp build/views/$(VARIANT)/sts_fpv_func.sdc build/views/$(VARIANT)/sts_fpv_shift.sdc $(HANDOFF_DIR)/$(VARIANT)/constraints/
 	cp $(SIGNOFF_DIR)/$(SIGNOFF_NAME_$(VARIANT))/report.json $(HANDOFF_DIR)/$(VARIANT)/records/signoff_report.json
-	cp runs/signoff/$(SIGNOFF_NAME_$(VARIANT)).txt runs/runs.csv $(HANDOFF_DIR)/$(VARIANT)/records/
+	scripts/write_signoff_excerpt $(SIGNOFF_DIR)/$(SIGNOFF_NAME_$(VARIANT))/report.json \
+	  --title "Excerpt of the sign-off run $(if $(SIGNOFF_RUN),$(SIGNOFF_RUN) )of $(SIGNOFF_NAME_$(VARIANT)) at commit $$(git describe --always --dirty)." \
+	  > $(HANDOFF_DIR)/$(VARIANT)/records/$(SIGNOFF_NAME_$(VARIANT)).txt
+	cp runs/runs.csv $(HANDOFF_DIR)/$(VARIANT)/records/
 	scripts/write_manifest $(HANDOFF_DIR)/$(VARIANT) --report $(SIGNOFF_DIR)/$(SIGNOFF_NAME_$(VARIANT))/report.json \
 	  --run "$(SIGNOFF_RUN)" --signed layout/sts_fpv.gds=build/flow/$(VARIANT)/final.gds \
 	  --signed layout/sts_fpv.def=build/flow/$(VARIANT)/final.def

@@ -173,3 +173,76 @@ reset value. The flag read without its synchronizer is a metastability
 hazard that a zero-delay simulation cannot show, and the sign-off
 crossing check lists that path with its reason rather than proving it, so
 no test shows that half of the case.
+
+Late change 1: saturation flag
+------------------------------
+
+The saturation flag of release 1.1 was reviewed against the requirements
+and the plan's late-change section before the ECO was built. Each row is a
+case that failed in the plan as first written, with the fix that the patch,
+the ECO script and the specification now carry. The first two faults are
+patches of the patched copy, the third a build step that moves one clip
+register's clock pin onto a tap-array clock gate's output in the ECO
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 26 17 14
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - fault
+   * - L1-1
+     - A lane's clip register on a tap-array leaf below its clock gate misses
+       a clip that happens only in the last group's dump, when the gate is
+       closed. A flag on a search leaf misses its clear, and a queue bit on a
+       verifier leaf keeps its old value. Scan shift and timing pass, since
+       ``test_mode`` opens every gate.
+     - high
+     - Each new flip-flop is clocked from an ungated leaf that already
+       clocks its own unit, traced to the clock port through buffers alone.
+     - bench ``test=saturation`` (lone packets whose only clip is in the
+       last group's dump, results held in a full queue) on the patched RTL
+       and, in the sign-off gate simulation, on each ECO netlist;
+       equivalence of each ECO netlist with the patched RTL
+     - ``l1_clip_on_gated_leaf``, ``l1_wrong_set_flag``,
+       ``l1_flag_kept_at_accept``
+   * - L1-2
+     - The ECO script runs after the release's timing ECO stage, so the new
+       scan hops between neighbours and the short flag paths get no hold
+       repair and can go negative at ff.
+     - medium
+     - The timing ECO stage runs once more on each ECO database, with
+       delay cells alone, new cells alone placed and the 0.1 ns margin.
+     - sign-off hold at ff in both modes on both ECO layouts, and the
+       endpoint counts before and after in the ECO's record
+     - none, a layout property
+   * - L1-3
+     - The plan gave 33 full-scale groups as the boundary. 32 groups of
+       +1024 reach 32,768 and clip, 32 of -1024 end at -32,768 and do not,
+       33 of -1024 clip, so a test written from "33 or more" expects no flag
+       in the first case.
+     - low
+     - Both boundaries are stated in the specification.
+     - bench ``test=saturation`` at 31 and 32 groups of +1024 and at 32 and
+       33 groups of -1024
+     - none
+   * - L1-4
+     - With no other change, software cannot tell a release 1.1 block from a
+       release 1.0 block, which returns 0 in bit 55 for a clipped packet.
+     - low
+     - The ID register's version field becomes 0x02.
+     - bench ``test=registers`` and ``test=saturation`` read 0x02;
+       equivalence of each ECO netlist with the patched RTL
+     - none
+
+No fault stands for L1-2 to L1-4. A hold miss is a layout property that
+the sign-off timing check shows on the layout itself, and a boundary or
+version put back in a copy of the patch was seen to fail the saturation
+run while the bench was written, but is not kept as a fault entry. The
+core reset's clear of the flags cannot be seen at the ports, since every
+result comes from a packet accepted after the reset and acceptance clears
+the flag as well, so no test shows that clear.

@@ -1,0 +1,58 @@
+# STS first-path verifier, smaller outline, CIR saturation flag (release 1.1)
+
+include = ["signoff/sts_fpv_b0.limits.toml", "signoff/implementation.toml"]
+design = "eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco1/synth/sts_fpv.v"
+def = "build/flow/b0_eco1/final.def"
+gds = "build/flow/b0_eco1/final.gds"
+
+# Release database as the start
+# The smaller outline's release configuration holds its ports and pin order
+# to the base, and only one start can be frozen against. The ECO is frozen
+# against the smaller outline's own release database, whose ports and pin
+# order the release sign-off proved equal to the base's, so keeping them
+# unchanged here keeps the base's too. The pin coordinates of both outlines
+# are also held by the routed floorplan check against both committed pin
+# plans.
+[frozen]
+start = "build/flow/b0/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the flag is added as an ECO on the routed release 1.0 database of the smaller outline, which keeps the base's ports and pin order: new cells go into free rows and no start cell, pin or edge moves"
+
+# ECO size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
+# Flag faults in the patched copy
+# The patches change the copy in build/eco1/src that the bench reads, since
+# a fault is planted in a copy of the project together with its build.
+[[fault]]
+name = "l1_wrong_set_flag"
+patch = "tests/cases/l1_wrong_set_flag.patch"
+fails = "bench:run/test=saturation,seed=11"
+
+[[fault]]
+name = "l1_flag_kept_at_accept"
+patch = "tests/cases/l1_flag_kept_at_accept.patch"
+fails = "bench:run/test=saturation,seed=11"
+
+# Clip register on a gated leaf, case L1-1 of the design review
+# Lane 1's set 0 register is moved onto the nearest accumulator gate of the
+# tap array, since a lone packet in set 0 clips there only in the last
+# group's dump, when that gate is closed.
+[[fault]]
+name = "l1_clip_on_gated_leaf"
+build = "python3 tests/cases/l1_gated_clip_clock.py build/flow/b0_eco1/final.def --flop 'g_lane[1].u_dump_lane.clip_event[0]*'"
+fails = "gatesim:final/test=saturation,seed=11"
