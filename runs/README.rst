@@ -21,6 +21,8 @@ compares.
    * - netlist
      - A: 46,079 cells and 15,017 flops, the first synthesized netlist. C: 38,948 cells and
        12,600 flops, the netlist at 96 taps. C2: 39,251 cells, C with the padded reads.
+       C2+eco1: C2's routed layout with the saturation flag ECO of release 1.1, whose
+       reference is the patched copy's netlist (39,138 cells).
    * - func_wns_ns, func_tns_ns
      - setup slack in the functional mode, without the shift paths into SCD pins, lockup
        latches and ``scan_out`` (empty where it was not taken apart)

@@ -27,3 +27,31 @@ sts_fpv_b0,setup_slack_ns,0.516045
 sts_fpv_b0,synth_cells,39243
 sts_fpv_b0,timed_endpoints,53390
 sts_fpv_b0,wire_length_um,2.82487e+06
+sts_fpv_b0_eco1,bench_result_latency_cycles,286
+sts_fpv_b0_eco1,cell_area_um2,635630
+sts_fpv_b0_eco1,core_area_um2,2.90351e+06
+sts_fpv_b0_eco1,die_area_um2,2.98686e+06
+sts_fpv_b0_eco1,excepted_endpoints,598
+sts_fpv_b0_eco1,exceptions,18
+sts_fpv_b0_eco1,hold_slack_ns,0.101584
+sts_fpv_b0_eco1,max_delays_ns,18.019
+sts_fpv_b0_eco1,period_ns,12.019
+sts_fpv_b0_eco1,power_mw,121.275
+sts_fpv_b0_eco1,setup_slack_ns,0.515307
+sts_fpv_b0_eco1,synth_cells,39138
+sts_fpv_b0_eco1,timed_endpoints,53450
+sts_fpv_b0_eco1,wire_length_um,2.83619e+06
+sts_fpv_eco1,bench_result_latency_cycles,286
+sts_fpv_eco1,cell_area_um2,640319
+sts_fpv_eco1,core_area_um2,3.15061e+06
+sts_fpv_eco1,die_area_um2,3.23597e+06
+sts_fpv_eco1,excepted_endpoints,598
+sts_fpv_eco1,exceptions,18
+sts_fpv_eco1,hold_slack_ns,0.095685
+sts_fpv_eco1,max_delays_ns,18.019
+sts_fpv_eco1,period_ns,12.019
+sts_fpv_eco1,power_mw,119.444
+sts_fpv_eco1,setup_slack_ns,0.599586
+sts_fpv_eco1,synth_cells,39138
+sts_fpv_eco1,timed_endpoints,53450
+sts_fpv_eco1,wire_length_um,2.72697e+06
