@@ -14,8 +14,12 @@ Both outlines are built from the same frozen netlist (39,243 cells, 96
 taps; see the plan, section RTL freeze). ``make signoff`` rebuilds them from
 a clean checkout, runs the project's checks and the sign-off command on
 both, and ends with ``make handoff``, which packs each outline into
-``build/handoff/base/`` and ``build/handoff/b0/``. Nothing in the package is
-committed.
+``build/handoff/base/`` and ``build/handoff/b0/``. Release 1.1, the same
+outlines with the saturation flag added as an ECO (see the plan, section
+Saturation flag ECO), is packed beside them into
+``build/handoff/base_eco1/`` and ``build/handoff/b0_eco1/``, with the same
+files and the release pin plans, since the ECO moves no pin. Nothing in the
+package is committed.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +52,8 @@ committed.
      - the block's constraints of both modes as resolved after the tree,
        the port budgets referred to a register clock pin
    * - ``records/``
-     - the sign-off command's report of this outline, the excerpt of its
-       log and the table of layout runs
+     - the sign-off command's report of this outline, an excerpt written
+       from that report, and the table of layout runs
    * - ``MANIFEST.txt``
      - the SHA-256 checksum of every file, the commit, the sign-off verdict
        and the run; it is written only if the packed GDS and DEF are the

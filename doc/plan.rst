@@ -380,8 +380,9 @@ Saturation flag ECO (release 1.1)
 
 Release 1.1 adds the SATURATED flag in bit 55 of the result and version
 0x02 in the ID register (:doc:`interface`) as a functional ECO on both
-routed release databases, in the manner of "What is an ECO in Physical
-Design", section on functional ECOs. ``rtl/``, the testbench and the
+routed release databases: a functional ECO, which changes logic and
+must match the new RTL, in the sense of "What is an ECO in physical
+design?", section Technical Explanation. ``rtl/``, the testbench and the
 release flow stay as released, so ``make`` still rebuilds release 1.0. The
 change is a patch under ``eco/`` that make applies to a copy; the copy is
 synthesized as the reference of the ECO netlists, and its testbench is the
@@ -472,8 +473,10 @@ Scan and timing
 
 Each new flip-flop goes into the nearest chain, ahead of the nearest flop
 on ``clk`` whose own shift input comes from another flop on ``clk``, so no
-lockup latch or port moves and the eight chains stay. The script writes
-the chain lengths for the scan shift check.
+lockup latch or port moves and the eight chains stay. A chain takes two
+new flops at most, so the chains stay within two flops of each other
+(1,575 to 1,577). The script writes the chain lengths for the scan shift
+check.
 
 Only the touched nets are routed again, on met1 to met4. The release's
 timing ECO stage then runs once more on each ECO database with the ECO
