@@ -56,3 +56,7 @@ r25_release,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.095,,0,639451,40.9,
 r25_release,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.102,,0,634738,47.6,release 1.0: clean-clone make signoff with --release at 7538df2 in 60 min: SIGNOFF PASS; record compared
 r26_saturation_eco,C2+eco1,base,2544 x 1272,signoff,0.600,0.000,14.147,0.096,,0,640319,40.9,whole run with --record on the ECO layout: SIGNOFF PASS; 3 faults caught; 78 cells added; 251 nets rerouted
 r26_saturation_eco,C2+eco1,b0,2544 x 1174,signoff,0.515,0.000,13.308,0.102,,0,635630,47.6,whole run with --record on the ECO layout: SIGNOFF PASS; 3 faults caught; 79 cells added; 359 nets rerouted
+r27_release_1_1,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.095,,0,639451,40.9,release 1.1 run: clean-clone make signoff with --release at 4554848 in 128 min: release 1.0 base SIGNOFF PASS; DEF as r25; 13 faults caught
+r27_release_1_1,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.102,,0,634738,47.6,release 1.1 run: release 1.0 smaller outline SIGNOFF PASS; DEF as r25
+r27_release_1_1,C2+eco1,base,2544 x 1272,signoff,0.600,0.000,14.147,0.096,,0,640319,40.9,release 1.1: base ECO SIGNOFF PASS with release bars; 78 cells added; 241 nets rerouted; 3 faults caught; record compared
+r27_release_1_1,C2+eco1,b0,2544 x 1174,signoff,0.515,0.000,13.308,0.102,,0,635630,47.6,release 1.1: smaller outline ECO SIGNOFF PASS with release bars; 79 cells added; 359 nets rerouted; 3 faults caught; record compared

@@ -11,6 +11,12 @@ stepping's shorter outline from the same frozen netlist.
 
 ![Routed base outline, 2,544 x 1,272 um](doc/images/layout.png)
 
+**Release 1.1** adds the CIR saturation flag (result bit 55) and ID
+version 0x02 as an ECO on both routed release 1.0 databases; see
+[Release 1.1](#release-11) for its sign-off. Release 1.0 stays as it was:
+`make` still rebuilds its databases, and `make signoff` signs off both
+releases.
+
 Both outlines are **signed off** and released as **release 1.0** (commit
 7538df2): a clean-clone `make signoff` with the sign-off command's release
 bars gave `SIGNOFF PASS` on each outline with every check passed and
@@ -56,6 +62,75 @@ since met5 is the chip's grid, so it is the block's own share of the drop.
 The mutant check caught 28 of the 30 mutants drawn from all logic (93.3%)
 and 17 of the 20 drawn from control logic (85%), against bars of 85% and
 70%.
+
+## Release 1.1
+
+The ranging controller needs to know when a packet's CIR clipped, since
+clipped entries make the magnitudes, floors and the sidelobe test
+meaningless. From release 1.1, result bit 55 is `SATURATED`: 1 when at
+least one read-modify-write of an accepted packet's group dumps clipped
+its I or Q total, 0 with `FRAMING` or `UNDERRUN`. The ID register's
+version field is 0x02, so that software can tell a release 1.1 block from
+a release 1.0 block, which always returns 0 in bit 55. No port, pin or
+register address changes ([doc/interface.rst](doc/interface.rst)).
+
+The change is an ECO on the released layouts, as the plan's section
+"Saturation flag ECO" describes. `rtl/`, the model, the testbench and the
+release flow stay as released; `eco/` holds the RTL, model and testbench
+patches, which make applies to a copy in `build/eco1/src`, and the ECO
+script `eco/eco1.tcl`, which adds ten flip-flops and their gates by query
+to each outline's routed database after its timing ECO stage. The
+release's timing ECO stage then runs once more with delay cells alone.
+The added cells are marked in red in
+[doc/images/layout-base-eco1.png](doc/images/layout-base-eco1.png) and
+[doc/images/layout-b0-eco1.png](doc/images/layout-b0-eco1.png).
+
+Both ECO layouts are **signed off** as **release 1.1** (commit 4554848):
+one clean-clone `make signoff` with the sign-off command's release bars
+rebuilt release 1.0, gave `SIGNOFF PASS` on its two outlines with the
+same layouts and figures as r25, built both ECOs and gave `SIGNOFF PASS`
+on both ECO configurations, with the ECO's goals met, the three faults of
+the late change caught, the recorded figures compared and nothing pending
+(run r27, 128 minutes; excerpts in `runs/signoff/sts_fpv_eco1.txt` and
+`sts_fpv_b0_eco1.txt`). The project's own checks passed on both ECO
+layouts. `make handoff` packs release 1.1 into `build/handoff/base_eco1/`
+and `build/handoff/b0_eco1/` beside the release 1.0 folders.
+
+| target | specification | base ECO | smaller outline ECO | run |
+|---|---|---|---|---|
+| cells added by the ECO | at most 200 | 78 (77 by the script, 1 hold delay cell) | 79 | r27 sign-off goals |
+| nets rerouted | at most 400 | 241 | 359 | r27 sign-off goals |
+| start cells moved | none | 0 | 0 | r27 sign-off goals and frozen placement |
+| ports, pins, pin order, outline | unchanged | unchanged | unchanged | r27 sign-off frozen, and the pin plans |
+| setup slack, func at ss | >= 0 | +0.600 ns (1.0: +0.600) | +0.515 ns (1.0: +0.516) | r27 sign-off |
+| hold slack at ff | >= 0 | +0.096 ns (1.0: +0.095) | +0.102 ns (1.0: +0.102) | r27 sign-off |
+| clock insertion delay at ss | <= 3.5 ns | 3.261 ns (1.0: 3.260) | 3.497 ns (1.0: 3.495) | r27 clock tree check |
+| static IR drop | <= 3% | 0.04% | 0.04% | r27 sign-off |
+| result latency | <= 480 cycles | 310 worst, 286 in the workload | same | r27 sign-off bench |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | r27 sign-off |
+| equivalence with the patched RTL | proved | 24 s | 30 s | r27 own check and sign-off |
+| power (workload, tt) | | 119.4 mW (1.0: 119.4) | 121.3 mW (1.0: 121.2) | r27 sign-off |
+
+Each ECO layout has its own sign-off configuration (`signoff/sts_fpv_eco1.toml`,
+`signoff/sts_fpv_b0_eco1.toml`) with its outline's locked limits, a
+`[frozen]` table against the release 1.0 database (ports, pins, pin order,
+outline, placement) and the ECO's goals. Their bench, gate simulation,
+coverage, mutants, equivalence and RTL checks run on the patched copy.
+The three faults of the late change's review (the flag taken from the
+wrong set, the flag not cleared at acceptance, a clip register on a gated
+clock leaf) are their fault entries, and the design review lists L1-1 to
+L1-4 with their tests.
+
+What stays open in release 1.1, beyond the known weaknesses of release
+1.0 below:
+
+- The smaller outline's latest clock sink at ss is 3.497 ns, 3 ps inside
+  the 3.5 ns limit (2 ps later than in release 1.0).
+- No test shows the core reset's clear of the flags at the ports, since
+  acceptance clears them as well (see the design review).
+- The overflow, load and ID terms that the ECO taps are inner nets of the
+  release netlist, found by simulation and proved by equivalence; a new
+  release netlist would need them found again.
 
 ## Release 1.0
 
@@ -115,22 +190,28 @@ The test command is
     make check
 
 It confirms the tools, runs the sign-off command's lock, design, bench,
-coverage and mutant checks, synthesizes, places both outlines with their
+coverage and mutant checks, applies the release 1.1 patches to a copy and
+runs the lock, design and bench checks of its sign-off configuration,
+synthesizes, places both outlines with their
 floorplan, scan and pin checks, proves the placed netlist equal to the RTL
 and runs the early sign-off of both outlines (11 minutes in a clean clone
 of the release commit, on 15 cores shared with the release run).
 
 `make signoff` rebuilds both outlines to GDS side by side, through the
-timing ECO stage, then runs the project's own checks (clock tree at
-sign-off's RC corners, routed floorplan and pin plans, equivalence of the
-final netlists, scan shift and four-state reset) beside the sign-off
-command on each outline, and ends with `make handoff`. Pass the sign-off
+timing ECO stage, each followed by its saturation flag ECO, then runs the
+project's own checks (clock tree at sign-off's RC corners, routed
+floorplan and pin plans, equivalence of the final netlists, scan shift and
+four-state reset) beside the sign-off command, first on both release 1.0
+outlines and then on both ECO layouts, and ends with `make handoff`, which
+packs all four. Pass the sign-off
 command's arguments in `SIGNOFF_ARGS` (`--release`, `--record`) and the
 run's name in `SIGNOFF_RUN`. `make views VARIANT=base|b0` writes the
 hand-off views into `build/views/`, and `make pin-plans` writes the pin
 plans into `doc/pins/`; see [doc/integration.rst](doc/integration.rst).
 Other targets: `make synth`, `make place|route|eco|final|gds
-VARIANT=base|b0`, `make check-netlist`, `make bench` (all testbench runs
+VARIANT=base|b0`, `make eco-src|eco-synth|eco-bench` (the patched copy,
+its synthesis and its bench), `make eco1-layout VARIANT=base|b0`, `make
+eco1-equivalence VARIANT=base|b0`, `make eco1-images`, `make check-netlist`, `make bench` (all testbench runs
 in Verilator), `make -f tb/bench.mk bench-taps128` (model and bench at
 128 taps), `make equivalence NETLIST=...`.
 
@@ -149,7 +230,8 @@ signed off.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL, one module per file |
+| `rtl/` | the SystemVerilog RTL of release 1.0, one module per file |
+| `eco/` | release 1.1: the RTL, model and testbench patches, the patched design's description, the ECO script and its picture script |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
 | `constraints/` | the SDC of the functional and scan-shift modes |
 | `flow/` | one layout script a stage, the hand-off views, settings and the two outlines |
