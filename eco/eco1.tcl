@@ -329,12 +329,11 @@ proc tap {net name} {
 }
 
 # Lanes
-# Each lane registers a clip event for each set on a write that overflowed,
-# a write to the set's bank being the enable at the D pins of that bank's
-# mask registers.
-# The overflow gates sit beside the adders. The events of each set are
-# gathered from lane to lane, west to east towards the set control, so one
-# wire a set crosses the die.
+# Each lane registers a clip event for each set on a write that overflowed.
+# A write to the set's bank is taken from the enable at the D pins of that
+# bank's mask registers, and the overflow gates sit beside the adders. The
+# events of each set are gathered from lane to lane, west to east towards
+# the set control, so one wire a set crosses the die.
 for {set lane 0} {$lane < 4} {incr lane} {
   set prefix g_lane\[$lane\].u_dump_lane
   lassign [dict get $overflow_terms $lane] positive_i positive_i_level negative_i negative_i_level \
@@ -534,7 +533,7 @@ foreach inst $added {
     set drives {2 4 8}
   }
   set drive [lindex $drives end]
-  foreach limit $limits candidate $drives {
+  foreach limit $limits candidate [lrange $drives 0 end-1] {
     if {$span < $limit} {
       set drive $candidate
       break
