@@ -15,8 +15,9 @@ Versions of the script
 
 The first version put an OR of the four overflow terms and an AND with the
 lane's write and set registers ahead of each clip flip-flop, all at the
-middle of their connections. Lane 0's OR stood 250 um from its AND gates,
-and the flow's estimate gave the clip paths -1.22 ns at ss::
+middle of their connections. The flow's estimate gave the clip paths
+-1.22 ns at ss, and still -0.96 ns once each gate sat among its own
+drivers and loads, with lane 0's OR 250 um from its AND gates::
 
     _29525_/X (sky130_fd_sc_hd__and2_4)            0.44   12.02 v
     eco1_lane0_over_or/X (sky130_fd_sc_hd__or4b_1) 1.90   13.92 v

@@ -60,3 +60,8 @@ r27_release_1_1,C2,base,2544 x 1272,signoff,0.600,0.000,14.147,0.095,,0,639451,4
 r27_release_1_1,C2,b0,2544 x 1174,signoff,0.516,0.000,13.309,0.102,,0,634738,47.6,release 1.1 run: release 1.0 smaller outline SIGNOFF PASS; DEF as r25
 r27_release_1_1,C2+eco1,base,2544 x 1272,signoff,0.600,0.000,14.147,0.096,,0,640319,40.9,release 1.1: base ECO SIGNOFF PASS with release bars; 78 cells added; 241 nets rerouted; 3 faults caught; record compared
 r27_release_1_1,C2+eco1,b0,2544 x 1174,signoff,0.515,0.000,13.308,0.102,,0,635630,47.6,release 1.1: smaller outline ECO SIGNOFF PASS with release bars; 79 cells added; 359 nets rerouted; 3 faults caught; record compared
+r26_saturation_eco,C2+eco1,base,2544 x 1272,eco1 route,-1.223,-2.361,13.786,0.102,,0,,,first ECO script: OR of four overflow terms far from the clip flops; router estimate; clip paths fail
+r26_saturation_eco,C2+eco1,base,2544 x 1272,eco1 route,-0.206,-2.270,13.785,0.075,,0,,,NOR and AND-OR-INVERT beside the adders; lane_set register loaded with 190 um of new wire; lane write data paths fail
+r26_saturation_eco,C2+eco1,base,2544 x 1272,eco,0.421,0.000,13.858,0.101,,0,,,smallest drives on new nets: 100 slew and 6 capacitance violations at sign-off RC; repaired with delay cells; dropped
+r26_saturation_eco,C2+eco1,b0,2544 x 1174,signoff,0.516,0.000,13.014,0.102,,0,,,partial sign-off: every check passed but goal nets_rerouted 519 > 400; events then gathered lane to lane and clips enabled by bank write enables
+r26_saturation_eco,C2+eco1,base,2544 x 1272,routed check,0.600,0.000,14.147,0.096,,0,640319,40.9,after the record run: routed floorplan check fails chain balance (chain 5 1579 against 1575); two new flops a chain at most

@@ -96,7 +96,11 @@ the late change caught, the recorded figures compared and nothing pending
 layouts. `make handoff` packs release 1.1 into `build/handoff/base_eco1/`
 and `build/handoff/b0_eco1/` beside the release 1.0 folders.
 
-| target | specification | base ECO | smaller outline ECO | run |
+Figures come from run r27 at commit 4554848 unless a row says otherwise;
+commits after it change no layout (the ECO rerun at f5bac48 gave the same
+routed DEFs).
+
+| target | specification | base ECO | smaller outline ECO | run (commit 4554848) |
 |---|---|---|---|---|
 | cells added by the ECO | at most 200 | 78 (77 by the script, 1 hold delay cell) | 79 | r27 sign-off goals |
 | nets rerouted | at most 400 | 241 | 359 | r27 sign-off goals |
@@ -120,6 +124,10 @@ The three faults of the late change's review (the flag taken from the
 wrong set, the flag not cleared at acceptance, a clip register on a gated
 clock leaf) are their fault entries, and the design review lists L1-1 to
 L1-4 with their tests.
+
+Closed in release 1.1: the flag and the version in both outlines, every
+target of the ECO, the three faults of the late change and the review
+rows L1-1 to L1-4, each with the run above.
 
 What stays open in release 1.1, beyond the known weaknesses of release
 1.0 below:
