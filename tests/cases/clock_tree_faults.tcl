@@ -6,6 +6,15 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The tree stage keeps its cells and nets dont_touch for the repairs, which
+# would also refuse these edits; the copy here is only for the check.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
 # Find a flop of the middle band and one of the east end
 foreach inst [$block getInsts] {
   if {![string match *u_delay_line.beats* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
@@ -17,6 +26,32 @@ foreach inst [$block getInsts] {
   set corner_flop $inst
   break
 }
+
+# Swap the first clock buffer below the port that drives flops
+set nets [list [[$block findBTerm clk] getNet]]
+set swapped NULL
+while {$swapped eq "NULL" && [llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {$swapped ne "NULL"} break
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    foreach load [$output getITerms] {
+      if {[[$load getMTerm] getName] eq "CLK" && [string match sky130_fd_sc_hd__*df* [[[$load getInst] getMaster] getName]]} {
+        set swapped $inst
+      }
+    }
+    lappend nets $output
+  }
+}
+if {$swapped eq "NULL" || ![$swapped swapMaster [$db findMaster sky130_fd_sc_hd__buf_16]]} {
+  puts "clock_tree_faults: found no clock buffer of clk to swap"
+  exit 1
+}
+puts "clock_tree_faults: [string map {\\ {}} [$swapped getName]] swapped to sky130_fd_sc_hd__buf_16"
 
 # Delay one flop's clock through a chain of delay cells
 set delay_master [$db findMaster sky130_fd_sc_hd__clkdlybuf4s50_1]
