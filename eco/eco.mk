@@ -60,7 +60,7 @@ ECO_START_STAGE = eco
 eco1-layout: build/flow/$(VARIANT)_eco1/final.gds
 
 build/flow/%_eco1/eco1.sum: eco/eco1.tcl $(FLOW_SCRIPTS) flow/variant/%_eco1.tcl $(FLOW_INPUTS) \
-    build/flow/%/$(ECO_START_STAGE).odb scripts/stage_timing.tcl scripts/extract_corners.tcl FORCE
+    build/flow/%/$(ECO_START_STAGE).odb scripts/stage_timing.tcl scripts/extract_corners.tcl scripts/clock_arrivals.tcl FORCE
 	@mkdir -p $(@D)
 	@md5sum $(filter-out FORCE,$^) build/flow/$*/scan_stitch.log > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

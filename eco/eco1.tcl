@@ -159,7 +159,7 @@ proc no_overflow {name first first_level second second_level} {
 
 # Find an ungated clock leaf of a unit
 # A leaf qualifies when no clock gate stands between it and the clock port,
-# and when it drives none of the sinks to keep off.
+# and when it is none of the leaves to keep off.
 proc gated {net} {
   while {1} {
     set driver {}
@@ -191,16 +191,7 @@ proc clock_leaf {prefix avoid x y} {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     set net [$clock getNet]
-    if {[gated $net]} continue
-    set skip 0
-    foreach iterm [$net getITerms] {
-      foreach sink $avoid {
-        if {[string match $sink [plain [[$iterm getInst] getName]]]} {
-          set skip 1
-        }
-      }
-    }
-    if {$skip} continue
+    if {[gated $net] || [dict exists $avoid [$net getName]]} continue
     lassign [$inst getLocation] ix iy
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
     if {$distance < $best_distance} {
@@ -292,16 +283,121 @@ proc place_near {inst} {
   return 1
 }
 
-# Sinks of the latest clock branch
-# The release's latest sink at ss is u_sts_rx.fill[4] in the smaller outline
-# and u_fp_verify.envelope_high[4] in the base; new flip-flops keep off the
-# leaves that clock them.
-set latest_sinks {u_sts_rx.fill\[4\]* u_fp_verify.envelope_high\[4\]*}
+# Leaves of the latest clock sinks
+# New flip-flops keep off every leaf that clocks one of the latest 1% of the
+# clk sinks at ss, a few leaves in either outline, so their load delays no
+# sink that is already among the last to see the clock.
+set latest_share 0.01
+set arrival_dir $results_dir/eco1
 
-# Keep the core reset and scan enable of a neighbour
+# Extract the start at max RC
+# Use the extractor of sign-off and the timing ECO stage, as the router's estimate reads about 5% more capacitance.
+write_def $arrival_dir/start.def
+set start_spef $arrival_dir/start_max.spef
+set status [catch {
+  exec env EXTRACT_LEFS=[list $tech_lef $cell_lef $::env(SRAM_LEF)] EXTRACT_DEF=$arrival_dir/start.def \
+    "EXTRACT_CORNERS=max $start_spef" {*}$::env(OPENROAD) -no_init -no_splash -threads 1 -exit $::env(EXTRACT_SCRIPT) \
+    > $arrival_dir/start_max.log 2>@1
+} message]
+set handle [open $arrival_dir/start_max.log]
+set extract_log [read $handle]
+close $handle
+if {$status || ![file exists $start_spef] || ![regexp {extract: } $extract_log]} {
+  error "extraction of the start at max RC failed, see $arrival_dir/start_max.log"
+}
+
+# Time the start's tree at ss
+# A second session of this timer reads the extraction, so the ECO's own
+# session keeps no parasitics of the start.
+set status [catch {
+  exec env DEF_FILE=$arrival_dir/start.def SPEF_IN=$start_spef SDC_FILE=$::env(SDC_FUNC) CELL_LIB=$slow_lib \
+    BANK_LIB=$sram_lib BANK_LEF=$::env(SRAM_LEF) BANK_MASTER=$sram_master \
+    [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    [file join [file dirname [info script]] .. scripts clock_arrivals.tcl] > $arrival_dir/clock_arrivals.log 2>@1
+} message]
+set handle [open $arrival_dir/clock_arrivals.log]
+set arrival_log [read $handle]
+close $handle
+if {$status || ![regexp -line {^clock_arrivals: (\d+) sinks$} $arrival_log -> sink_count]} {
+  error "clock arrivals of the start failed, see $arrival_dir/clock_arrivals.log"
+}
+
+# Read each clk sink's latest arrival
+set clock_sinks {}
+set parsed 0
+foreach line [split $arrival_log \n] {
+  if {![string match "sink *" $line]} continue
+  if {![regexp {^sink (\S+) (\S+) \S+ (-?[0-9.]+) -?[0-9.]+$} $line -> pin clock late]} {
+    error "unparsed line in $arrival_dir/clock_arrivals.log: $line"
+  }
+  if {$clock eq "clk"} {
+    lappend clock_sinks [list $pin $late]
+  }
+  incr parsed
+}
+if {![llength $clock_sinks] || $parsed != $sink_count} {
+  error "$arrival_dir/clock_arrivals.log gives [llength $clock_sinks] clk sinks in $parsed of $sink_count lines"
+}
+set clock_sinks [lsort -real -decreasing -index 1 $clock_sinks]
+
+# Find the leaf of each sink
+proc sink_net {pin} {
+  set slash [string last / $pin]
+  set inst [$::block findInst [escaped [string range $pin 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    error "no cell for clock sink $pin"
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "clock sink $pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+# Mark the leaves of the latest sinks
+# Sinks tied with the last one counted are taken too.
+set latest_count [expr {int(ceil($latest_share * [llength $clock_sinks]))}]
+lassign [lindex $clock_sinks 0] latest_pin latest_arrival
+set window_start [lindex $clock_sinks [expr {$latest_count - 1}] 1]
+set latest_leaves {}
+set leaf_arrival {}
+set latest_total 0
+foreach sink $clock_sinks {
+  lassign $sink pin late
+  set leaf [[sink_net $pin] getName]
+  if {![dict exists $leaf_arrival $leaf]} {
+    dict set leaf_arrival $leaf $late
+  }
+  if {$late >= $window_start} {
+    dict incr latest_leaves $leaf
+    incr latest_total
+  }
+}
+set ungated 0
+dict for {leaf count} $latest_leaves {
+  if {![gated [find_net $leaf]]} {
+    incr ungated
+  }
+}
+puts [format "eco1: %d clk sinks at ss on the start's max RC extraction, the latest %.3f ns at %s" \
+  [llength $clock_sinks] $latest_arrival $latest_pin]
+puts [format "eco1: keeping off the latest %g%%, %d sinks from %.3f ns (%.3f ns below the latest) on %d leaves, %d of them ungated" \
+  [expr {100 * $latest_share}] $latest_total $window_start [expr {$latest_arrival - $window_start}] \
+  [dict size $latest_leaves] $ungated]
+dict for {leaf count} $latest_leaves {
+  puts [format "eco1: keeping off %s, %s, %d latest sinks, the latest at %.3f ns" $leaf \
+    [expr {[gated [find_net $leaf]] ? "gated" : "ungated"}] $count [dict get $leaf_arrival $leaf]]
+}
+
+# Keep the core reset, scan enable or clock leaf of a neighbour
+# The clock tree's nets are kept dont_touch for the repairs, so the mark is
+# lifted for the connection alone.
 proc copy_pin {from_inst to_inst pin} {
   set net [[$from_inst findITerm $pin] getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$to_inst findITerm $pin] connect $net
+  $net setDoNotTouch $kept
   touch $net
 }
 
@@ -553,12 +649,17 @@ puts "eco1: $repeaters repeaters, [llength $added] cells added in all"
 foreach entry $new_flops {
   lassign $entry flop unit
   lassign [$flop getLocation] x y
-  set leaf [clock_leaf $unit $latest_sinks $x $y]
+  set leaf [clock_leaf $unit $latest_leaves $x $y]
   copy_pin $leaf $flop CLK
   set neighbour [core_reset_near $x $y]
   copy_pin $neighbour $flop RESET_B
-  puts "eco1: [$flop getName] clocked with [$leaf getName] on [[[$leaf findITerm CLK] getNet] getName],\
-    reset with [$neighbour getName] on [[[$neighbour findITerm RESET_B] getNet] getName]"
+  set leaf_net [[[$leaf findITerm CLK] getNet] getName]
+  if {![dict exists $leaf_arrival $leaf_net]} {
+    error "leaf $leaf_net of [$flop getName] clocks no clk sink"
+  }
+  puts [format "eco1: %s clocked with %s on %s (latest sink %.3f ns), reset with %s on %s" [$flop getName] \
+    [$leaf getName] $leaf_net [dict get $leaf_arrival $leaf_net] \
+    [$neighbour getName] [[[$neighbour findITerm RESET_B] getNet] getName]]
 }
 
 # Legalize the new cells alone

@@ -78,3 +78,27 @@ foreach pin [concat [all_registers -clock_pins] $bank_clocks] {
   incr count
 }
 puts "clock_arrivals: $count sinks"
+
+# Print the latest arrival on both edges at each tree cell output
+# The names come from the DEF, escaped as get_pins takes them.
+if {[info exists ::env(TREE_PINS)]} {
+  set handle [open $::env(TREE_PINS)]
+  set count 0
+  while {[gets $handle name] >= 0} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      puts "node $name - -"
+      continue
+    }
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+      puts "node $name - -"
+      continue
+    }
+    puts [format "node %s %.4f %.4f" $name $rise $fall]
+    incr count
+  }
+  close $handle
+  puts "clock_arrivals: $count tree cell outputs"
+}
