@@ -238,6 +238,53 @@ layout.
      - bench ``test=registers`` and ``test=saturation`` read 0x02;
        equivalence of each ECO netlist with the patched RTL
      - none
+   * - L2-1
+     - A slew rule on the trunk would need a root and two repeaters on the
+       383 fF arm (about 0.37 + 0.42 + 0.42 ns against 0.54 ns for one
+       root), which moves the far node to about 1.75 ns and the latest sink
+       to about 3.4 ns.
+     - high
+     - One driving stage for each arm, arms of at most six nodes (three
+       in the east end) from roots at the pin, double spacing on the tree
+       above the leaves, and a stage budget of the latest path in the
+       plan (section Clock tree) before the build.
+     - the clock tree check's latest sink at ss on both ECO layouts
+       (limit 3.0 ns); the release 1.2 record's stage table
+     - none
+   * - L2-2
+     - On a repeated trunk the sinks at the root arrive at about 0.45 ns
+       and the far east node at about 1.29 ns, so the skew is at least
+       0.84 ns.
+     - high
+     - Every node is two stages from the port (port, root, node), and the
+       sinks beside the clock pin hang on a node like all others.
+     - the clock tree check's skew at ss on both ECO layouts (limit
+       0.5 ns) and its structural item; node arrivals in the release 1.2
+       record
+     - none
+   * - L2-3
+     - A clone driving two levels below it still sets the common arrival,
+       so the other branches keep their padding and most of the clock
+       power.
+     - medium
+     - Each gate is split into clones of about 100 sinks, each driving one
+       level of leaves, so no branch is deeper than another; early
+       branches are slowed by smaller drivers, which also saves power.
+     - sign-off's ``clock_power_mw`` goal on both ECO configurations; the
+       record's cells by level; equivalence of the clones
+     - ``l2_clone_enable_swapped`` (sign-off equivalence),
+       ``l2_clone_test_enable_low`` (the project's scan shift check)
+   * - L2-4
+     - The port budgets count from the tree's mean register arrival, which
+       moves with a shorter tree; kept at the old figure or moved silently,
+       the chip's tree and the neighbours' budgets lose the shift.
+     - medium
+     - The constraints keep taking the reference from the built tree, the
+       integration notes give release 1.2's earliest, mean and latest
+       insertion at each corner, and the hand-off views carry them.
+     - sign-off's clock, port budget and constraint checks on both ECO
+       layouts; :doc:`integration`
+     - none
 
 No fault stands for L1-2 to L1-4. A hold miss is a layout property that
 the sign-off timing check shows on the layout itself, and a boundary or
@@ -246,3 +293,13 @@ run while the bench was written, but is not kept as a fault entry. The
 core reset's clear of the flags cannot be seen at the ports, since every
 result comes from a packet accepted after the reset and acceptance clears
 the flag as well, so no test shows that clear.
+
+The clone faults plant their case in the final DEF and netlist of each ECO
+layout. A clone whose enable comes from a neighbouring gate clocks its
+registers with the wrong enable, which sign-off's equivalence check proves
+different. A clone whose test enable is tied low stops its registers during
+scan shift. Sign-off proves equivalence with ``scan_en`` and ``test_mode``
+low and traces no chain, so only the project's scan shift check sees that
+fault. No fault stands for L2-1, L2-2 and L2-4, which are properties of the
+built tree and its constraints that the checks above measure on every
+layout.
