@@ -72,10 +72,10 @@ $(eval $(call flow_stage,scan_swap,build/flow/%/pdn.odb))
 $(eval $(call flow_stage,global_place,build/flow/%/scan_swap.odb))
 $(eval $(call flow_stage,scan_stitch,build/flow/%/global_place.odb))
 $(eval $(call flow_stage,detail_place,build/flow/%/scan_stitch.odb))
-$(eval $(call flow_stage,cts,build/flow/%/detail_place.odb))
+$(eval $(call flow_stage,cts,build/flow/%/detail_place.odb flow/clock_balance.tcl))
 $(eval $(call flow_stage,global_route,build/flow/%/cts.odb scripts/stage_timing.tcl $(BANK_ABSTRACT)))
 $(eval $(call flow_stage,detail_route,build/flow/%/global_route.odb))
-$(eval $(call flow_stage,eco,build/flow/%/detail_route.odb scripts/stage_timing.tcl scripts/extract_corners.tcl))
+$(eval $(call flow_stage,eco,build/flow/%/detail_route.odb scripts/stage_timing.tcl scripts/extract_corners.tcl flow/clock_balance.tcl))
 $(eval $(call flow_stage,finish,build/flow/%/eco.odb,final))
 
 # GDS of the final layout
@@ -161,22 +161,30 @@ check-floorplan-faults: build/flow/base/detail_place.odb
 # The routed tree is timed with each corner's sign-off parasitics.
 check-clock-tree: build/flow/$(VARIANT)/final.odb $(foreach c,$(VIEW_CORNERS),build/views/$(VARIANT)/sts_fpv_$(c).spef)
 	scripts/check_clock_tree build/flow/$(VARIANT)/final.def --timer "$(PNR)" \
-	  --spef-dir build/views/$(VARIANT)
+	  --spef-dir build/views/$(VARIANT) --tree-report build/flow/$(VARIANT)/clock_tree.rpt \
+	  --name $(VARIANT) --pending signoff/pending
 
 # The check must fail on a tree with known faults
 check-clock-tree-faults: build/flow/base/cts.odb
 	@echo "check: applying tests/cases/clock_tree_faults.tcl to the base clock tree"
-	rm -f build/flow/base/clock_faults.def
+	rm -f build/flow/base/clock_faults.def build/flow/base/clock_faults.tree
 	RESULTS_DIR=build/flow/base FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
 	NETLIST=$(FLOW_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) SRAM_LIB=$(BANK_VIEW) SRAM_LEF=$(BANK_ABSTRACT) \
 	$(PNR) tests/cases/clock_tree_faults.tcl > build/flow/base/clock_faults.log 2>&1
+	printf '%s\n' "clock_tree:faults:ss_skew the planted skew stays open" \
+	  "clock_tree:faults:spare_item a row that names no item" > build/flow/base/clock_faults.open
 	@status=0; scripts/check_clock_tree build/flow/base/clock_faults.def --timer "$(PNR)" \
+	  --tree-report build/flow/base/clock_faults.tree --name faults --pending build/flow/base/clock_faults.open \
 	  > build/flow/base/clock_faults.check || status=$$?; \
 	cat build/flow/base/clock_faults.check; \
 	if [ $$status -ne 1 ]; then echo "check: expected exit 1, got $$status"; exit 1; fi; \
-	for label in "ss_100C_1v60 insertion delay" "ss_100C_1v60 skew" "no flop within"; do \
-	  grep -q "FAIL $$label" build/flow/base/clock_faults.check || { echo "check: no failure for '$$label'"; exit 1; }; \
+	for label in "FAIL ss_100C_1v60 insertion delay" "OPEN ss_100C_1v60 skew" "FAIL no flop within" \
+	    "FAIL clk tree holds only clock buffers" "FAIL open row clock_tree:faults:spare_item"; do \
+	  grep -q "$$label" build/flow/base/clock_faults.check || { echo "check: no '$$label'"; exit 1; }; \
 	done; \
+	swapped=$$(sed -n 's/^clock_tree_faults: \(.*\) swapped to .*/\1/p' build/flow/base/clock_faults.log); \
+	awk -v cell="$$swapped" '/^Cells other than/ {listed = 1} /^$$/ {listed = 0} listed && $$2 == cell {found = 1} END {exit !found}' \
+	  build/flow/base/clock_faults.tree || { echo "check: the swapped clock buffer '$$swapped' is not among the other cells"; exit 1; }; \
 	echo "check: every planted clock fault was found"
 
 # Picture of the routed layout
@@ -187,6 +195,16 @@ doc/images/layout.png: build/flow/base/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/flow/base/final.def IMAGE_FILE=$@ \
 	$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > build/flow/base/layout_image.log 2>&1
 	@echo "flow: wrote $@"
+
+# Pictures of the clock trees
+.PHONY: clock-tree-images
+
+clock-tree-images: doc/images/clock-tree-base.png doc/images/clock-tree-b0.png
+
+doc/images/clock-tree-%.png: build/flow/%_eco1/final.odb scripts/clock_tree_image.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/clock_tree_image.py build/flow/$*_eco1/final.def \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) --name $*_eco1 --output $@
 
 # The floorplan must stop on a netlist that no longer fits the outline
 # A copy of the flow expects 30% growth in place of the measured 20%, as a
@@ -370,35 +388,39 @@ check-equivalence-final: build/flow/$(VARIANT)/final.odb
 	$(MAKE) equivalence NETLIST=build/flow/$(VARIANT)/final.v EQ_DIR=build/eq-final-$(VARIANT)
 
 # Sign-off
-# Rebuild both outlines of release 1.0 to GDS side by side, each followed by
-# its saturation flag ECO (release 1.1). Then sign off the two releases one
-# after the other, each outline's sign-off run beside the other's and beside
-# the project's own layout and netlist checks, and package all four layouts.
+# Rebuild both outlines to GDS side by side, each followed by its saturation
+# flag ECO (release 1.2), then sign off all four configurations side by side
+# beside the project's own layout and netlist checks, and pack release 1.2.
 # The sign-off runs write runs/signoff.csv at their ends, so record figures
 # (--record) from one configuration at a time, with its signoff-run target.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 3
 SIGNOFF_VARIANTS = base b0 base_eco1 b0_eco1
 SIGNOFF_NAME_base = sts_fpv
 SIGNOFF_NAME_b0 = sts_fpv_b0
 SIGNOFF_NAME_base_eco1 = sts_fpv_eco1
 SIGNOFF_NAME_b0_eco1 = sts_fpv_b0_eco1
 
-.PHONY: signoff signoff-layout-base signoff-layout-b0 signoff-own signoff-own-eco1 $(addprefix signoff-run-,$(SIGNOFF_VARIANTS))
+.PHONY: signoff signoff-layout-base signoff-layout-b0 signoff-own-all signoff-own signoff-own-eco1 $(addprefix signoff-run-,$(SIGNOFF_VARIANTS))
 .PHONY: check-routed-floorplan-eco1 check-reset-x-eco1
 
 signoff:
 	$(MAKE) $(FLOW_NETLIST) $(BANK_VIEW) $(BANK_ABSTRACT)
 	$(MAKE) eco-synth
 	$(MAKE) -j 2 signoff-layout-base signoff-layout-b0
-	$(MAKE) -j 3 signoff-own signoff-run-base signoff-run-b0
-	$(MAKE) -j 3 signoff-own-eco1 signoff-run-base_eco1 signoff-run-b0_eco1
+	$(MAKE) -j 5 signoff-own-all $(addprefix signoff-run-,$(SIGNOFF_VARIANTS))
 	$(MAKE) handoff
 
 signoff-layout-base signoff-layout-b0:
 	$(MAKE) final gds VARIANT=$(@:signoff-layout-%=%)
 	$(MAKE) eco1-layout VARIANT=$(@:signoff-layout-%=%)
+
+# The own checks run one after the other, since two makes that reach the
+# same outline's stage rules would race on its digest files.
+signoff-own-all:
+	$(MAKE) signoff-own
+	$(MAKE) signoff-own-eco1
 
 signoff-own:
 	$(MAKE) check-route FLOW_THREADS=2
@@ -447,9 +469,9 @@ $(addprefix signoff-run-,$(SIGNOFF_VARIANTS)): signoff-run-%:
 	signoff run signoff/$(SIGNOFF_NAME_$*).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME_$*)
 
 # Hand-off package
-# One folder for each outline of release 1.0 (base, b0) and of release 1.1
-# (base_eco1, b0_eco1), with a manifest of checksums that names the commit
-# and the sign-off run, and holds the layout to the one signed off. The
+# One folder for each outline of release 1.2 (base_eco1, b0_eco1), with a
+# manifest of checksums that names the commit and the sign-off run, and
+# holds the layout to the one signed off. The
 # excerpt is written from the packed report, so it is of the same run.
 HANDOFF_DIR ?= build/handoff
 SIGNOFF_RUN ?=
@@ -459,8 +481,6 @@ PIN_PLAN_base_eco1 = base
 PIN_PLAN_b0_eco1 = b0
 
 handoff:
-	$(MAKE) handoff-outline VARIANT=base
-	$(MAKE) handoff-outline VARIANT=b0
 	$(MAKE) handoff-outline VARIANT=base_eco1
 	$(MAKE) handoff-outline VARIANT=b0_eco1
 

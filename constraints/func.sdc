@@ -20,6 +20,9 @@ set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] environment.sdc]
 
 # Port budgets
+# Every budget counts from the built tree's mean register clock arrival,
+# because the chip balances each block's tree against its neighbours' at
+# the top. A rebuilt tree moves this reference with it.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]

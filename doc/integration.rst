@@ -11,15 +11,16 @@ Hand-off
 --------
 
 Both outlines are built from the same frozen netlist (39,243 cells, 96
-taps; see the plan, section RTL freeze). ``make signoff`` rebuilds them from
-a clean checkout, runs the project's checks and the sign-off command on
-both, and ends with ``make handoff``, which packs each outline into
-``build/handoff/base/`` and ``build/handoff/b0/``. Release 1.1, the same
-outlines with the saturation flag added as an ECO (see the plan, section
-Saturation flag ECO), is packed beside them into
-``build/handoff/base_eco1/`` and ``build/handoff/b0_eco1/``, with the same
-files and the release pin plans, since the ECO moves no pin. Nothing in the
-package is committed.
+taps; see the plan, section RTL freeze). Release 1.2 is each outline with
+the saturation flag of release 1.1 added as an ECO (see the plan, section
+Saturation flag ECO) on a rebuilt clock tree (section Clock tree).
+``make signoff`` rebuilds both outlines and both ECO layouts from a clean
+checkout, runs the project's checks and the sign-off command on all four,
+and ends with ``make handoff``, which packs release 1.2 into
+``build/handoff/base_eco1/`` and ``build/handoff/b0_eco1/``, with the
+release pin plans, since neither the ECO nor the new tree moves a pin.
+Releases 1.0 and 1.1 are rebuilt and packed from their own commits (see
+the README). Nothing in the package is committed.
 
 .. list-table::
    :header-rows: 1

@@ -308,27 +308,109 @@ at the typical corner) is its own, measured from the met5 pins.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the south edge in front of the centre channel. A trunk
-runs up the centre channel and then east and west along the middle band,
-with branches down the channels to the banks, built from large buffers on
-double-width wires. Insertion delay is at most 3.5 ns at every flip-flop and
-bank pin at every corner, and no core flip-flop stands in the die's far
-corners.
+``clk`` enters on the south edge in front of the centre channel. The tree
+has the same four stages to every sink: a root at the pin for each arm, a
+node in each zone, a clock gate clone or a branch buffer for each cluster,
+and a leaf for about 18 sinks. Insertion delay is at most 3.5 ns at every
+flip-flop and bank pin at every corner, and release 1.2 holds the latest
+sink at ss to 3.0 ns and the skew at ss to 0.5 ns. No core flip-flop stands
+in the die's far corners.
 
-The clock tree check times the routed tree with sign-off's parasitics of
-each corner and the SDC's 5% OCV. At ss the latest sink of the smaller
-outline is reached at 3.495 ns, 5 ps inside the limit, and the base's at
-3.260 ns (run r24). The latest sinks are strip flip-flops in the
-north-east corner, under the north tap of the east end. Every other
-branch is balanced against the gated branches, which take 1.73 ns from
-their node through the clock gate and four levels below it, and each
-stage at ss costs 0.25 to 0.6 ns with these loads. One root for each
-branch line and taps hung straight on their nodes were tried (run r23),
-and both moved the latest sink later. Only a shallower tree below the
-clock gates would shorten the latest path, which would move the balance
-of every path in the block, so the tree is kept as built and the margin
-stands. Without OCV, whose 5% scales every delay of the clock path, the
-latest sink of the smaller outline is at 3.33 ns.
+``flow/cts.tcl`` builds it from the placed database in these steps:
+
+1. The sinks are grouped by clock gate and by region (middle band, east
+   end, and each outer strip joined to the channel east of its bank), and
+   a group of fewer than 36 sinks joins its gate's nearest larger group.
+2. Each clock gate's groups are cut by placement into clusters of about
+   100 sinks, and a cluster wider than 300 um is cut again. The gate keeps
+   its first cluster and a clone at the centre of each other cluster
+   drives the rest, with the gate's enable and test enable. The free sinks
+   are cut the same way into clusters of about 160 behind a branch buffer,
+   which drives harder than a gate.
+3. Each cluster is cut by placement into leaves of about 18 sinks, each at
+   the centre of its sinks.
+4. The clusters are cut into zones of about 20, west to east along the
+   band and by placement in the east end, with a zone wider than 500 um
+   cut again. A node stands at the centre of its zone's clusters, held
+   within the band's rows, so that no arm climbs beside the banks.
+5. Each side's nodes (west and east of the pin along the band, and the
+   east end), in order of distance from the pin, are cut into arms of at
+   most six nodes, three in the taller east end: six arms in the base and
+   eight in the smaller outline. One root for each arm stands in the rows
+   above the clock pin, and its net runs up the centre channel to its
+   nodes, routed at double spacing.
+6. Leaves whose output slew at ss exceeds 0.22 ns (about 0.13 ns at tt,
+   against sign-off's 0.15 ns at the sinks) are made larger. The latest
+   cluster is then split in two, up to 30 times while it has four leaves
+   or more, the second half behind a new clone or branch buffer. Then
+   every branch that arrives early is slowed by smaller cells, root, node,
+   cluster driver and leaves in turn, one size at a time, and a step is
+   kept only when its branch still arrives ahead of the latest one. A
+   cluster that launches an output port path with less than 1.0 ns of
+   slack on placement wires is slowed only up to the mean arrival, since
+   the port budgets count from the mean and a later launch comes straight
+   off such a path.
+7. ``pclk`` gets its own tree of the same lower levels: its 95 sinks hang
+   on five leaves, driven by one root at the leaves' centre.
+8. The tree's cells and nets are marked so that the repairs leave them as
+   built.
+
+After routing, the timing ECO stage balances once more on the extracted
+wires in its first two passes: the latest branch's cluster driver, or else
+its latest leaf, is made one size larger while that brings the tree's
+latest sink earlier, and then gate clones, branch buffers and leaves of
+branches that arrive early are made smaller under the same rule as above.
+
+The clones are a layout change of the frozen netlist, like buffers, and
+equivalence proves them. Clock buffers and inverters and the clock gates
+are the only cells on the tree, which the project's clock tree check
+enforces.
+
+Stage budget
+^^^^^^^^^^^^
+
+The latest path was budgeted stage by stage from the kit's ss tables
+before the build, with the 5% OCV of the constraints on top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - load
+     - delay at ss
+   * - port to root
+     - the chip's driver (``buf_4`` in the constraints)
+     - six or eight roots and about 20 um of wire
+     - 0.11 to 0.17 ns
+   * - root
+     - ``clkbuf_16``
+     - an arm of 1,000 to 2,000 um with its nodes, 220 to 400 fF
+     - 0.47 to 0.70 ns, slew up to 0.6 ns
+   * - arm wire
+     - met3 and met4 at double spacing
+     - 
+     - about 0.05 ns to the far nodes
+   * - node
+     - ``clkbuf_16`` or smaller
+     - its clusters' drivers over the zone, 50 to 250 fF
+     - 0.45 to 0.75 ns
+   * - gate clone or branch buffer
+     - ``sdlclkp_4``, ``clkbuf_16`` or smaller
+     - 4 to 10 leaves over the cluster, 40 to 120 fF
+     - 0.5 to 0.7 ns
+   * - leaf
+     - ``clkbuf_8``, ``clkbuf_16`` where its slew needs it
+     - about 18 sinks and their wire, 40 to 80 fF
+     - 0.4 to 0.5 ns
+
+The latest path then takes about 0.17 + 0.70 + 0.05 + 0.75 + 0.70 + 0.50 =
+2.87 ns at the heaviest of every stage, and about 2.6 ns on the heaviest
+real branch, since no branch is heaviest at every stage. A slew rule on the
+arms would add repeaters (case L2-1 of the design review), and every node
+being two stages from the port leaves only the arms' wire between the
+nodes' inputs (case L2-2). The figures that the build and the routed layouts
+reached are in the records of release 1.2.
 
 Timing ECO
 ~~~~~~~~~~
@@ -349,7 +431,9 @@ as section 3.5 of that document orders them, and only with the transforms
 of its section 1.4: cells are resized before buffers are added, hold is
 padded with delay cells, new and resized cells alone are placed, and only
 the nets they touch are routed again. It stops after three passes, or at
-the first pass that fixes nothing.
+the first pass that fixes nothing; from release 1.2 its first two passes
+also balance the clock tree on the extracted wires (section Clock tree),
+so it runs at least two.
 
 .. list-table::
    :header-rows: 1

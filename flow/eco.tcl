@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. scripts stage_timing.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 set ::clock_tree_built 1
 load_checkpoint detail_route
 set eco_dir $results_dir/eco
@@ -142,7 +143,7 @@ puts "eco: before, worst slacks: $slacks_before"
 set block [ord::get_db_block]
 set pass 0
 set summary {}
-while {$pass < $max_passes && [violation_total $before] > 0} {
+while {$pass < $max_passes && ([violation_total $before] > 0 || ($pass < 2 && $balance_clock_tree))} {
   incr pass
   set report [open $eco_dir/pass_$pass.rpt w]
   puts $report "pass $pass"
@@ -155,6 +156,19 @@ while {$pass < $max_passes && [violation_total $before] > 0} {
   }
 
   global_route -start_incremental
+
+  # Balance the clock tree on the extracted wires
+  # The tree was balanced on estimated wires, and routing moves each branch
+  # by -0.1 to +0.4 ns, so the latest branch is first made faster and then
+  # early branches are slowed again on the real wires. Only cluster drivers
+  # and leaves are resized, since a resized root or node would have its
+  # long net routed anew, and the second pass takes up what the first
+  # pass's routes moved.
+  if {$pass <= 2 && $balance_clock_tree} {
+    hold_launches eco 0.1
+    speed_up_latest eco 20
+    balance_clock_tree eco 0.6 {clusters leaves}
+  }
 
   # Repair slew, capacitance and fanout
   if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
@@ -261,7 +275,11 @@ while {$pass < $max_passes && [violation_total $before] > 0} {
   }
 
   # Stop when a pass fixes nothing
-  if {[violation_total $after] >= [violation_total $before]} {
+  if {[violation_total $after] == 0 && !($pass < 2 && $balance_clock_tree)} {
+    set before $after
+    break
+  }
+  if {[violation_total $after] >= [violation_total $before] && !($pass < 2 && $balance_clock_tree)} {
     puts "eco: pass $pass fixed nothing, stopping"
     set before $after
     break

@@ -83,6 +83,10 @@ set scan_port_buffer_master sky130_fd_sc_hd__buf_2
 set signal_layers met1-met4
 set clock_layers met3-met4
 
+# Timing ECO
+# The routed clock tree is balanced again on the extracted wires.
+set balance_clock_tree 1
+
 # Outline of this variant
 source [file join [file dirname [info script]] variant $variant.tcl]
 

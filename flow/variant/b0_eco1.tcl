@@ -8,3 +8,8 @@ source [file join [file dirname [info script]] b0.tcl]
 # for drive rather than delay.
 lappend dont_use_cells sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__bufbuf_* \
   sky130_fd_sc_hd__bufinv_* sky130_fd_sc_hd__inv_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_*
+
+# Keep the release's clock tree
+# The flag ECO adds flops to leaves of the routed tree, and the timing ECO
+# stage that follows may only pad hold, so no clock cell is resized.
+set balance_clock_tree 0
