@@ -16,6 +16,7 @@ set leaf_sinks 18
 set smallest_domain 36
 set node_branches 20
 set cluster_span [expr {300 * $dbu}]
+set leaf_span [expr {250 * $dbu}]
 set node_span [expr {500 * $dbu}]
 set arm_nodes 6
 set arm_nodes_end 3
@@ -300,13 +301,16 @@ puts "cts: $branch_count branch buffers for the ungated sinks"
 # Hang the sinks on leaves
 # Each cluster is split by placement into leaves of about 18 sinks, each
 # at the centre of its sinks. With 20 a leaf, three times as many leaves
-# were too weak for their sinks at clkbuf_8 and were made larger.
+# were too weak for their sinks at clkbuf_8 and were made larger. A leaf
+# whose sinks span more than 250 um, as along a strip beside a bank row,
+# is cut again: such leaves gave up to 0.37 ns of slew at typical on the
+# routed wires even at clkbuf_16, against sign-off's 0.15 ns.
 set leaf_count 0
 set cluster_leaves {}
 foreach entry $level2 {
   lassign $entry cell net region members
   set leaves {}
-  foreach group [split_groups $members [part_count [llength $members] $leaf_sinks]] {
+  foreach group [split_compact $members [part_count [llength $members] $leaf_sinks] $leaf_span [expr {$leaf_sinks / 3}]] {
     lassign [centre_of $group] x y
     set leaf [clock_cell clock_leaf_$leaf_count [lindex $leaf_masters 2] $x $y]
     set output [clock_net clock_leaf_${leaf_count}_out]
@@ -329,7 +333,11 @@ puts "cts: $leaf_count leaf buffers"
 # channels, are cut west to east into zones, and the east end's clusters by
 # placement. A node stands at the centre of its zone's clusters, held
 # within the band's rows so that no arm climbs beside the banks, where the
-# roots' slews would pass the limit.
+# roots' slews would pass the limit. The east end's nodes stand no higher
+# than the band's middle: its arms are the longest, and with its nodes up
+# to the band's top the farthest arm was routed over 2,517 um for 2,041 um
+# of distance, down to the band's lower edge and up again, and passed the
+# 0.75 ns slew limit at its nodes in three of seven routed builds.
 set band_items {}
 set east_items {}
 foreach entry $level2 {
@@ -350,7 +358,7 @@ foreach zone [split_compact $band_items [part_count [llength $band_items] $node_
 foreach zone [split_compact $east_items [part_count [llength $east_items] $node_branches] $node_span 4] {
   set points [lmap member $zone {list {} {*}[lrange [lindex $member 0] 4 5]}]
   lassign [centre_of $points] x y
-  lappend zones [list east $zone $x [expr {min(max($y, $south_top + $edge), $north_bottom - $edge)}]]
+  lappend zones [list east $zone $x [expr {min(max($y, $south_top + $edge), $band_middle)}]]
 }
 
 set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
@@ -464,7 +472,7 @@ foreach arm [dict keys $arms] {
 # rows above the pins, where the clk roots' arms leave at double spacing.
 set apb_net [[$block findBTerm pclk] getNet]
 set apb_sinks [lmap iterm [$apb_net getITerms] {sink_item $iterm}]
-set apb_groups [split_groups $apb_sinks [part_count [llength $apb_sinks] $leaf_sinks]]
+set apb_groups [split_compact $apb_sinks [part_count [llength $apb_sinks] $leaf_sinks] $leaf_span [expr {$leaf_sinks / 3}]]
 set apb_points [lmap group $apb_groups {list {} {*}[centre_of $group]}]
 set apb_root [clock_cell clock_apb_root $trunk_master {*}[centre_of $apb_points]]
 set apb_root_net [clock_net clock_apb_root_out]

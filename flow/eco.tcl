@@ -170,10 +170,38 @@ while {$pass < $max_passes && ([violation_total $before] > 0 || ($pass < 2 && $b
     balance_clock_tree eco 0.6 {clusters leaves}
   }
 
-  # Repair slew, capacitance and fanout
-  if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
+  # Repair the test controls' slews
+  # Case analysis holds scan_en and test_mode constant in both modes, so
+  # the repairs see no slew on the nets they drive, which sign-off still
+  # checks; the gate clones made one test enable net reach up to eight
+  # gates across the band. As at the tree stage, the case analysis is
+  # lifted for one repair of slew and load on the routed wires, and the
+  # constraints are read again.
+  if {$pass == 1} {
+    foreach mode {func shift} {
+      set_mode $mode
+      unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    set_mode func
     repair_design -match_cell_footprint
     repair_design
+    read_sdc -mode func $::env(SDC_FUNC)
+    read_sdc -mode shift $::env(SDC_SHIFT)
+    set_mode func
+  }
+
+  # Repair slew, capacitance and fanout
+  # With buffers, where a variant keeps its hold repair to delay cells: a
+  # slow net needs drive.
+  if {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0} {
+    if {[info exists slew_buffers]} {
+      unset_dont_use $slew_buffers
+    }
+    repair_design -match_cell_footprint
+    repair_design
+    if {[info exists slew_buffers]} {
+      set_dont_use $slew_buffers
+    }
   }
 
   # Repair setup, by sizing first
