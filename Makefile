@@ -405,12 +405,16 @@ SIGNOFF_NAME_b0_eco1 = sts_fpv_b0_eco1
 .PHONY: signoff signoff-layout-base signoff-layout-b0 signoff-own-all signoff-own signoff-own-eco1 $(addprefix signoff-run-,$(SIGNOFF_VARIANTS))
 .PHONY: check-routed-floorplan-eco1 check-reset-x-eco1
 
+# A failing check or sign-off run fails the target, but only after every
+# other one has run and the hand-off has been packed with the verdicts.
 signoff:
 	$(MAKE) $(FLOW_NETLIST) $(BANK_VIEW) $(BANK_ABSTRACT)
 	$(MAKE) eco-synth
 	$(MAKE) -j 2 signoff-layout-base signoff-layout-b0
-	$(MAKE) -j 5 signoff-own-all $(addprefix signoff-run-,$(SIGNOFF_VARIANTS))
-	$(MAKE) handoff
+	status=0; $(MAKE) -k -j 5 signoff-own-all $(addprefix signoff-run-,$(SIGNOFF_VARIANTS)) || status=1; \
+	$(MAKE) handoff || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check or sign-off run failed, see above"; fi; \
+	exit $$status
 
 signoff-layout-base signoff-layout-b0:
 	$(MAKE) final gds VARIANT=$(@:signoff-layout-%=%)

@@ -19,8 +19,10 @@ checkout, runs the project's checks and the sign-off command on all four,
 and ends with ``make handoff``, which packs release 1.2 into
 ``build/handoff/base_eco1/`` and ``build/handoff/b0_eco1/``, with the
 release pin plans, since neither the ECO nor the new tree moves a pin.
-Releases 1.0 and 1.1 are rebuilt and packed from their own commits (see
-the README). Nothing in the package is committed.
+Release 1.2 is not signed off yet (see the README); the signed-off
+package is release 1.1's. Releases 1.0 and 1.1 are rebuilt and packed
+from their own commits (see the README). Nothing in the package is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +153,35 @@ each corner and the SDC's 5% OCV (``make check-clock-tree``, run r24):
      - 0.867, 1.086, 1.221
      - 0.927, 1.138, 1.315
 
-The limit is 3.5 ns at every corner, matching the neighbours' trees. The
-smaller outline's latest sink at ss lies 5 ps inside it. The
+These are release 1.0's figures (run r24); the latest sinks of release
+1.1's ECO layouts differ from them by 1 and 2 ps (run r27). The limit is 3.5 ns at every
+corner, matching the neighbours' trees. The smaller outline's latest sink
+at ss lies 5 ps inside it.
+
+Release 1.2's rebuilt tree, not signed off yet, gives these arrivals on
+the ECO layouts (run r28, commit a4289ad), with the change from the
+figures above in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - base: earliest, mean, latest (ns)
+     - smaller: earliest, mean, latest (ns)
+   * - ss_100C_1v60
+     - 2.105, 2.726, 2.956 (-0.301, -0.215, -0.304)
+     - 2.145, 2.714, 2.873 (-0.445, -0.405, -0.622)
+   * - tt_025C_1v80
+     - 1.166, 1.491, 1.657 (-0.154, -0.144, -0.158)
+     - 1.182, 1.491, 1.598 (-0.242, -0.237, -0.371)
+   * - ff_n40C_1v95
+     - 0.774, 0.976, 1.103 (-0.093, -0.110, -0.118)
+     - 0.778, 0.976, 1.054 (-0.149, -0.162, -0.261)
+
+The mean arrival, from which the port budgets count, comes 0.22 ns
+(base) and 0.41 ns (smaller) earlier at ss, so a top balanced to the
+earlier releases must move its reference for release 1.2; the hand-off's views and
+constraints carry the figures of the layouts they were written from. The
 port budgets of the constraints count from the mean arrival at the
 registers, so a top that balances its tree to the mean of the corner meets
 the budgets that the block was closed to. The banks' clock pins are on the

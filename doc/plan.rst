@@ -328,11 +328,14 @@ in the die's far corners.
    are cut the same way into clusters of about 160 behind a branch buffer,
    which drives harder than a gate.
 3. Each cluster is cut by placement into leaves of about 18 sinks, each at
-   the centre of its sinks.
+   the centre of its sinks, and a leaf whose sinks span more than 250 um,
+   as along a strip beside a bank row, is cut again.
 4. The clusters are cut into zones of about 20, west to east along the
    band and by placement in the east end, with a zone wider than 500 um
    cut again. A node stands at the centre of its zone's clusters, held
-   within the band's rows, so that no arm climbs beside the banks.
+   within the band's rows, so that no arm climbs beside the banks, and in
+   the east end no higher than the band's middle, since its arms are the
+   longest.
 5. Each side's nodes (west and east of the pin along the band, and the
    east end), in order of distance from the pin, are cut into arms of at
    most six nodes, three in the taller east end: six arms in the base and
@@ -347,19 +350,22 @@ in the die's far corners.
    cluster driver and leaves in turn, one size at a time, and a step is
    kept only when its branch still arrives ahead of the latest one. A
    cluster that launches an output port path with less than 1.0 ns of
-   slack on placement wires is slowed only up to the mean arrival, since
-   the port budgets count from the mean and a later launch comes straight
-   off such a path.
+   slack on placement wires is slowed only up to 0.3 ns before the mean
+   arrival, since the port budgets count from the mean and a later launch
+   comes straight off such a path.
 7. ``pclk`` gets its own tree of the same lower levels: its 95 sinks hang
-   on five leaves, driven by one root at the leaves' centre.
+   on six to eight leaves, driven by one root at the leaves' centre.
 8. The tree's cells and nets are marked so that the repairs leave them as
    built.
 
 After routing, the timing ECO stage balances once more on the extracted
 wires in its first two passes: the latest branch's cluster driver, or else
-its latest leaf, is made one size larger while that brings the tree's
-latest sink earlier, and then gate clones, branch buffers and leaves of
-branches that arrive early are made smaller under the same rule as above.
+its latest leaf, is made one size larger while that brings its latest sink
+earlier without delaying the tree's, and then gate clones, branch buffers
+and leaves of branches that arrive early are made smaller under the same
+rule as above. Its first pass also repairs the slew of the test controls'
+nets with their case analysis lifted, as the tree stage does, since the
+gate clones share their gate's test enable.
 
 The clones are a layout change of the frozen netlist, like buffers, and
 equivalence proves them. Clock buffers and inverters and the clock gates

@@ -65,3 +65,11 @@ r26_saturation_eco,C2+eco1,base,2544 x 1272,eco1 route,-0.206,-2.270,13.785,0.07
 r26_saturation_eco,C2+eco1,base,2544 x 1272,eco,0.421,0.000,13.858,0.101,,0,,,smallest drives on new nets: 100 slew and 6 capacitance violations at sign-off RC; repaired with delay cells; dropped
 r26_saturation_eco,C2+eco1,b0,2544 x 1174,signoff,0.516,0.000,13.014,0.102,,0,,,partial sign-off: every check passed but goal nets_rerouted 519 > 400; events then gathered lane to lane and clips enabled by bank write enables
 r26_saturation_eco,C2+eco1,base,2544 x 1272,routed check,0.600,0.000,14.147,0.096,,0,640319,40.9,after the record run: routed floorplan check fails chain balance (chain 5 1579 against 1575); two new flops a chain at most
+r28_clock_tree,C2,base,2544 x 1272,routed check,,,,,,,,,trial 19 (tree of 19): clock tree check 2.896 ns latest / 0.584 ns skew at ss; clock power 12.862 mW against 12.80
+r28_clock_tree,C2,b0,2544 x 1174,routed check,,,,,,,,,trial 19: clock tree check 2.932 / 0.596 ns at ss; clock power 13.493 mW
+r28_clock_tree,C2,base,2544 x 1272,eco,0.339,0.000,13.355,0.101,,0,,,trial 24 at a4289ad; clock tree check 2.951 / 0.624 ns at ss
+r28_clock_tree,C2,b0,2544 x 1174,eco,0.458,0.000,14.491,0.091,,0,,,trial 24 at a4289ad; clock tree check 2.873 / 0.503 ns at ss
+r28_clock_tree,C2+eco1,base,2544 x 1272,signoff,0.340,,,0.101,,,624335,,partial sign-off with --record: clocks fail (clock pin slew 304 ps at tt on 124 pins); clock power 12.931 mW over its goal; clock tree check 2.956 / 0.629 ns
+r28_clock_tree,C2+eco1,b0,2544 x 1174,signoff,0.454,,,0.101,,,626814,,partial sign-off with --record: clocks fail (221 ps at tt on 65 pclk pins); clock power 13.709 mW over its goal; clock tree check 2.873 / 0.502 ns
+r28_clock_tree,C2,b0,2544 x 1174,signoff,0.458,,,0.091,,,625708,,partial sign-off with --record: clocks fail; electrical fails (29 clone test enable pins at 0.92 ns slew at ss)
+r28_clock_tree,C2,base,2544 x 1272,signoff,0.338,,,0.101,,,623438,,partial sign-off with --record: clocks fail (301 ps at tt on 84 pins)

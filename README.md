@@ -11,11 +11,14 @@ stepping's shorter outline from the same frozen netlist.
 
 ![Routed base outline, 2,544 x 1,272 um](doc/images/layout.png)
 
-**Release 1.1** adds the CIR saturation flag (result bit 55) and ID
-version 0x02 as an ECO on both routed release 1.0 databases; see
-[Release 1.1](#release-11) for its sign-off. Release 1.0 stays as it was:
-`make` still rebuilds its databases, and `make signoff` signs off both
-releases.
+**Release 1.2** (in progress, **not signed off**) rebuilds the clock tree
+of both outlines from the same frozen netlist and placement and carries the
+release 1.1 flag ECO onto the new databases; see [Release 1.2](#release-12).
+The head's `make` and `make signoff` build release 1.2. **Release 1.1**
+(commit 4554848) stays the signed-off release: it adds the CIR saturation
+flag (result bit 55) and ID version 0x02 as an ECO on both routed release
+1.0 databases; see [Release 1.1](#release-11) and [Rebuilding a
+release](#rebuilding-a-release).
 
 Both outlines are **signed off** and released as **release 1.0** (commit
 7538df2): a clean-clone `make signoff` with the sign-off command's release
@@ -32,7 +35,86 @@ do not fit the layout; the layouts and every figure below are unchanged
 (see the record of r25). What stays open is listed under known weaknesses
 below.
 
-## Targets and results
+## Release 1.2
+
+Release 1.1's clock tree was the weakest part of its hand-off: the smaller
+outline's latest sink at ss was 3 ps inside the 3.5 ns limit, the skew was
+0.83 and 0.99 ns, and 17.07 and 18.15 mW of the two outlines' power was
+clock power, most of it in buffers that padded every branch to the gated
+ones. Release 1.2 builds the tree with the project's own script
+(`flow/cts.tcl`, plan section Clock tree): four stages to every sink, a
+root above the pin for each arm, a node for each zone, a clone of the
+clock gate for each cluster of about 100 flip-flops (or a branch buffer for
+the free ones) and a leaf for about 18 sinks; early branches are slowed by
+smaller cells, and the timing ECO stage balances again on the routed wires.
+The clones are a layout change of the frozen netlist, which equivalence
+proves. `pclk` keeps a tree of its own. The flag ECO (`eco/eco1.tcl`) now
+picks its clock leaves from the new tree's arrivals. The project's clock
+tree check fails on any cell other than a clock buffer, inverter or gate on
+the tree, and reads open items from `signoff/pending`.
+
+Figures of the ECO layouts at commit a4289ad (run r28: the project's clock
+tree check and sign-off runs of placement, routing, power, slack,
+constraints, clocks and electrical, with `--record`), with release 1.1's
+beside them (run r27, commit 4554848):
+
+| target | limit | base 1.1 | base 1.2 | smaller 1.1 | smaller 1.2 | state |
+|---|---|---|---|---|---|---|
+| latest clock sink at ss (max RC, 5% OCV) | 3.0 ns | 3.261 ns | 2.956 ns | 3.497 ns | 2.873 ns | met |
+| skew at ss | 0.5 ns | 0.831 ns | 0.629 ns | 0.992 ns | 0.502 ns | missed, listed |
+| insertion at tt and ff | 3.5 ns | | 1.657, 1.103 ns | | 1.598, 1.054 ns | met |
+| clock power (workload, tt) | 12.80 / 13.61 mW | 17.07 mW | 12.931 mW | 18.15 mW | 13.709 mW | missed, listed |
+| power (workload, tt) | release 1.1's | 119.45 mW | 115.33 mW | 121.27 mW | 117.14 mW | met |
+| setup slack, func at ss | >= 0 | +0.600 ns | +0.340 ns | +0.515 ns | +0.454 ns | met |
+| hold slack at ff | >= 0 | +0.096 ns | +0.101 ns | +0.102 ns | +0.101 ns | met |
+| clock pin slew at tt | 150 ps | | 304 ps | | 221 ps | failed, listed |
+
+The release 1.1 clock power figures are the ones the goals were set from
+(a quarter below them). The clock tree pictures of the ECO layouts,
+[doc/images/clock-tree-base.png](doc/images/clock-tree-base.png) and
+[doc/images/clock-tree-b0.png](doc/images/clock-tree-b0.png), draw the
+roots, nodes, gate clones, branch buffers and leaves over the die.
+
+What stays open in release 1.2 (each in `signoff/pending` with its best
+figure and cause, and in the record of r28):
+
+- Sign-off's clock check fails on all four layouts: clock pin slew at tt
+  up to 304 ps against 150 ps on strip leaves beside the north banks (base)
+  and on `pclk` leaves (smaller outline). No step after routing sizes or
+  splits a leaf that routing made too slow.
+- Sign-off's electrical check fails on the smaller outline's layout without
+  the flag: the gate clones share their gate's test enable net, which
+  reaches 0.92 ns of slew at ss; the timing ECO stage's repair of that net
+  found nothing to repair, for a reason not yet understood.
+- Skew at ss is 0.629 ns (base) and 0.502 ns (smaller) against 0.5 ns: the
+  nodes' outputs arrive 0.34 and 0.40 ns apart, since each arm is one stage
+  from the pin to nodes 250 to 2,000 um away.
+- Clock power is 24.2% and 24.5% below release 1.1's against 25%: the
+  leaves take 71% of it, most of that the flip-flops' clock pins and the
+  leaves' own wire.
+- No whole sign-off run, release run or hand-off of release 1.2 was made;
+  the fault check with the two new clone faults, DRC, LVS, antennas,
+  equivalence, scan shift and the gate simulation were not run on its
+  layouts. The design review's rows L2-1 to L2-4 name the checks that
+  cover each case.
+
+## Rebuilding a release
+
+Release 1.0 is commit 7538df2 and release 1.1 commit 4554848. Clone the
+release commit, make `build/` (a link to a roomy folder serves), and run
+
+    make signoff SIGNOFF_ARGS=--release SIGNOFF_RUN=NAME
+
+which rebuilds that release's layouts from the RTL, signs them off and
+packs its hand-off. For the layouts alone, `make synth eco-synth` followed
+by `make signoff-layout-base signoff-layout-b0` serves at 4554848; one such
+rebuild of release 1.1 in a separate worktree took 766 s and gave routed
+DEFs with the checksums of r27 (base `da3fb385e1fc7c4987facfee14e7d8cd`,
+smaller `0878134d6937fffdfa10f8f6a9de585b`, base ECO
+`e6601133868e44cbe359e92eac41b250`, smaller ECO
+`cdc3b81d109fa05c7593534f869532d0`).
+
+## Targets and results of release 1.0
 
 Sign-off figures come from the release run r25 (commit 7538df2), which
 repeated those of the recorded whole runs of r24 on the same layouts; the
@@ -209,9 +291,10 @@ of the release commit, on 15 cores shared with the release run).
 timing ECO stage, each followed by its saturation flag ECO, then runs the
 project's own checks (clock tree at sign-off's RC corners, routed
 floorplan and pin plans, equivalence of the final netlists, scan shift and
-four-state reset) beside the sign-off command, first on both release 1.0
-outlines and then on both ECO layouts, and ends with `make handoff`, which
-packs all four. Pass the sign-off
+four-state reset) beside the sign-off command on all four layouts, and
+ends with `make handoff`, which packs the two ECO layouts of release 1.2;
+a failing check or sign-off run fails the target after the rest have run
+and the hand-off is packed with the verdicts. Pass the sign-off
 command's arguments in `SIGNOFF_ARGS` (`--release`, `--record`) and the
 run's name in `SIGNOFF_RUN`. `make views VARIANT=base|b0` writes the
 hand-off views into `build/views/`, and `make pin-plans` writes the pin
@@ -219,7 +302,7 @@ plans into `doc/pins/`; see [doc/integration.rst](doc/integration.rst).
 Other targets: `make synth`, `make place|route|eco|final|gds
 VARIANT=base|b0`, `make eco-src|eco-synth|eco-bench` (the patched copy,
 its synthesis and its bench), `make eco1-layout VARIANT=base|b0`, `make
-eco1-equivalence VARIANT=base|b0`, `make eco1-images`, `make check-netlist`, `make bench` (all testbench runs
+eco1-equivalence VARIANT=base|b0`, `make eco1-images`, `make clock-tree-images`, `make check-netlist`, `make bench` (all testbench runs
 in Verilator), `make -f tb/bench.mk bench-taps128` (model and bench at
 128 taps), `make equivalence NETLIST=...`.
 
