@@ -185,11 +185,15 @@ What sign-off found
 -------------------
 
 - clocks: clock pin slew at tt up to 304 ps (base) and 221 ps (smaller),
-  against 150 ps, on 124 and 65 pins. The base's are on strip leaves
-  beside the north banks, the smaller outline's on ``pclk`` leaves. The
-  tree stage sizes leaves from placement wires (0.22 ns at ss, about
-  0.14 ns at tt), and no step after routing sizes or splits a leaf that
-  routing made too slow.
+  against 150 ps, on 124 and 65 pins. The slowest are leaves of 8 to 11
+  sinks spread far apart: the leaf cut at 250 um of span only splits a
+  group of 12 sinks or more, and the leaves' groups join a bank's clock
+  pins to strip flip-flops up to 700 um away, or a strip's sinks (merged
+  into a larger domain) to the band's, so a ``clkbuf_16`` leaf gives
+  0.30 ns at tt; in the smaller outline the ``pclk`` leaves and such
+  leaves reach 0.20 to 0.22 ns. The tree stage sizes leaves from
+  placement wires (0.22 ns at ss, about 0.14 ns at tt), and no step after
+  routing sizes or splits a leaf that routing made too slow.
 - electrical (smaller outline without the flag): 29 test enable pins of
   the gate clones at 0.92 ns of slew at ss, against 0.75 ns. The clones
   share their gate's test enable, whose case analysis hides the net from
@@ -359,8 +363,9 @@ repair with buffers in the ECO layouts), which they do not use.
 Next
 ----
 
-- Size or split leaves after routing by their extracted slew, at the tree
-  stage's bound, and build ``pclk``'s leaves the same way.
+- Cut every leaf group whose sinks spread beyond the span, whatever its
+  count; keep a strip's sinks out of the band's clusters; then size or
+  split leaves after routing by their extracted slew, ``pclk``'s too.
 - Find why the timing ECO stage's repair of the test controls saw no
   violation, or buffer the shared test enable at the tree stage with a
   margin.
