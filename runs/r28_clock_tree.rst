@@ -348,6 +348,16 @@ skew at ss.
        their case analysis lifted, as the tree stage does
      - the layouts of this record (figures above)
      - yes
+   * - 25
+     - 24, with a leaf cut whatever its count when its sinks span more
+       than 250 um (after this record's commit)
+     - 761 and 759 leaves, ``pclk`` on 9 and 16 leaves; tree stage
+       estimate 2.62 and 2.69 ns; timing ECO stage setup +0.520 and
+       +0.225 ns with no slew miss; the base's flag ECO passed
+       (+0.526 ns), but the smaller outline's stopped: its overflow term
+       ``_02026_``, tapped by name, is no longer a net after the repairs
+       of this build. Not measured further and not committed
+     - no
 
 Routed layouts
 --------------
@@ -364,8 +374,12 @@ Next
 ----
 
 - Cut every leaf group whose sinks spread beyond the span, whatever its
-  count; keep a strip's sinks out of the band's clusters; then size or
-  split leaves after routing by their extracted slew, ``pclk``'s too.
+  count (trial 25); keep a strip's sinks out of the band's clusters; then
+  size or split leaves after routing by their extracted slew, ``pclk``'s
+  too.
+- Find the flag ECO's tapped terms by the cells and pins that drive them
+  rather than by net name, since the repairs after a rebuilt tree may
+  rename a net (trial 25).
 - Find why the timing ECO stage's repair of the test controls saw no
   violation, or buffer the shared test enable at the tree stage with a
   margin.
