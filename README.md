@@ -58,22 +58,36 @@ tree check and sign-off runs of placement, routing, power, slack,
 constraints, clocks and electrical, with `--record`), with release 1.1's
 beside them (run r27, commit 4554848):
 
-| target | limit | base 1.1 | base 1.2 | smaller 1.1 | smaller 1.2 | state |
-|---|---|---|---|---|---|---|
-| latest clock sink at ss (max RC, 5% OCV) | 3.0 ns | 3.261 ns | 2.956 ns | 3.497 ns | 2.873 ns | met |
-| skew at ss | 0.5 ns | 0.831 ns | 0.629 ns | 0.992 ns | 0.502 ns | missed, listed |
-| insertion at tt and ff | 3.5 ns | | 1.657, 1.103 ns | | 1.598, 1.054 ns | met |
-| clock power (workload, tt) | 12.80 / 13.61 mW | 17.07 mW | 12.931 mW | 18.15 mW | 13.709 mW | missed, listed |
-| power (workload, tt) | release 1.1's | 119.45 mW | 115.33 mW | 121.27 mW | 117.14 mW | met |
-| setup slack, func at ss | >= 0 | +0.600 ns | +0.340 ns | +0.515 ns | +0.454 ns | met |
-| hold slack at ff | >= 0 | +0.096 ns | +0.101 ns | +0.102 ns | +0.101 ns | met |
-| clock pin slew at tt | 150 ps | | 304 ps | | 221 ps | failed, listed |
+| target | limit | base 1.1 | base 1.2 | smaller 1.1 | smaller 1.2 | state | run, commit (1.2) |
+|---|---|---|---|---|---|---|---|
+| latest clock sink at ss (max RC, 5% OCV) | 3.0 ns | 3.261 ns | 2.956 ns | 3.497 ns | 2.873 ns | met | r28 clock tree check, a4289ad |
+| skew at ss | 0.5 ns | 0.831 ns | 0.629 ns | 0.992 ns | 0.502 ns | missed, listed | r28 clock tree check, a4289ad |
+| insertion at tt and ff | 3.5 ns | | 1.657, 1.103 ns | | 1.598, 1.054 ns | met | r28 clock tree check, a4289ad |
+| clock power (workload, tt) | 12.80 / 13.61 mW | 17.07 mW | 12.931 mW | 18.15 mW | 13.709 mW | missed, listed | r28 partial sign-off, a4289ad |
+| power (workload, tt) | release 1.1's | 119.45 mW | 115.33 mW | 121.27 mW | 117.14 mW | met | r28 partial sign-off, a4289ad |
+| setup slack, func at ss | >= 0 | +0.600 ns | +0.340 ns | +0.515 ns | +0.454 ns | met | r28 partial sign-off, a4289ad |
+| hold slack at ff | >= 0 | +0.096 ns | +0.101 ns | +0.102 ns | +0.101 ns | met | r28 partial sign-off, a4289ad |
+| clock pin slew at tt | 150 ps | | 304 ps | | 221 ps | failed, listed | r28 partial sign-off, a4289ad |
+| electrical (slew, load, fanout) | clean | clean | clean | clean | clean (29 pins at 0.92 ns without the flag) | failed without the flag, listed | r28 partial sign-off, a4289ad |
+| structure of the tree | clock buffers, inverters and gates only | | met | | met | met | r28 clock tree check, a4289ad |
+| SIGNOFF PASS with the release bars | every configuration | PASS (r27) | not run | PASS (r27) | not run | open | |
 
-The release 1.1 clock power figures are the ones the goals were set from
-(a quarter below them). The clock tree pictures of the ECO layouts,
+Release 1.1's figures are those of run r27 at commit 4554848; its clock
+power figures are the ones the goals were set from (a quarter below
+them). The clock tree pictures of the ECO layouts,
 [doc/images/clock-tree-base.png](doc/images/clock-tree-base.png) and
 [doc/images/clock-tree-b0.png](doc/images/clock-tree-b0.png), draw the
 roots, nodes, gate clones, branch buffers and leaves over the die.
+
+Closed in release 1.2's work so far, each with the run above: the tree
+rebuilt from the frozen netlist with gate clones and the same stage count
+to every sink, the latest sink at ss under 3.0 ns and every corner under
+3.5 ns, total power under release 1.1's, setup and hold met, the flag ECO
+carried onto the new databases with its leaves taken from the new tree's
+arrivals, the clock tree check's structural item (seen to fail on a planted
+non-clock buffer), the review rows L2-1 to L2-4 (the two clone faults are
+in both ECO configurations but have not been run yet), the stage budget in the plan and the new insertion
+figures in the integration notes.
 
 What stays open in release 1.2 (each in `signoff/pending` with its best
 figure and cause, and in the record of r28):
