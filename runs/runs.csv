@@ -73,3 +73,13 @@ r28_clock_tree,C2+eco1,base,2544 x 1272,signoff,0.340,,,0.101,,,624335,,partial 
 r28_clock_tree,C2+eco1,b0,2544 x 1174,signoff,0.454,,,0.101,,,626814,,partial sign-off with --record: clocks fail (221 ps at tt on 65 pclk pins); clock power 13.709 mW over its goal; clock tree check 2.873 / 0.502 ns
 r28_clock_tree,C2,b0,2544 x 1174,signoff,0.458,,,0.091,,,625708,,partial sign-off with --record: clocks fail; electrical fails (29 clone test enable pins at 0.92 ns slew at ss)
 r28_clock_tree,C2,base,2544 x 1272,signoff,0.338,,,0.101,,,623438,,partial sign-off with --record: clocks fail (301 ps at tt on 84 pins)
+r28_clock_tree,C2+eco1,base,2544 x 1272,routed check,0.042,0.000,,0.100,,0,,,trial 14 (nodes in the band's rows): clock tree check 2.889 / 0.569 ns; clock power 13.00 mW over 12.80; kept
+r28_clock_tree,C2+eco1,b0,2544 x 1174,routed check,0.056,0.000,,0.101,,0,,,trial 14: clock tree check 2.952 / 0.632 ns; clock power 13.67 mW over 13.61; kept
+r28_clock_tree,C2+eco1,base,2544 x 1272,routed check,,,,,,0,,,trial 16 (double spacing on node and cluster nets): 3.040 / 0.729 ns; clock power 12.945 mW; dropped
+r28_clock_tree,C2,b0,2544 x 1174,eco,-0.061,-0.061,13.707,0.101,,0,,,trial 16: sts_ready port path fails after the timing ECO; dropped
+r28_clock_tree,C2,b0,2544 x 1174,eco,-0.301,-0.301,13.253,0.100,,0,,,trial 18 (pclk root at the pin; launch speed-up): sts_ready -0.41 before and -0.30 after the ECO; base 3 node slews at 0.82 ns; dropped
+r28_clock_tree,C2,base,2544 x 1272,detail_route,,,,,,0,,,trial 21 (weak leaves split): far east arm routed 2517 um; 2 node slews at 0.80 ns; dropped
+r28_clock_tree,C2+eco1,base,2544 x 1272,routed check,0.135,0.000,12.947,0.101,,0,,,trial 22 (21 and low east nodes): 3.001 / 0.654 ns; clock power 12.954 mW; dropped
+r28_clock_tree,C2+eco1,b0,2544 x 1174,routed check,0.199,0.000,15.709,0.101,,0,,,trial 22: 2.872 / 0.539 ns; clock power 13.638 mW; dropped
+r28_clock_tree,C2,base,2544 x 1272,signoff,,,,,,,,,trial 23 (tree of 19): partial sign-off: clocks fail (clock pin slew 299 ps at tt on 144 pins); electrical fails (12 pins at 0.80 ns); led to trial 24
+r28_clock_tree,C2,b0,2544 x 1174,eco,0.225,0.000,14.573,0.100,,0,,,trial 25 (every long leaf cut): no slew miss in the timing ECO; the flag ECO stopped on a renamed net; not committed
