@@ -76,11 +76,15 @@ proc try_smaller {inst masters slew_limit clusters} {
   if {$inst in $::balance_kept || ![resize $inst $masters -1]} {
     return 0
   }
+  set late 0
   foreach cluster $clusters {
-    if {[cluster_arrival $cluster] > [cluster_limit $cluster] - 0.01 || [slew_of $inst] > $slew_limit} {
-      resize $inst $masters 1
-      return 0
+    if {[cluster_arrival $cluster] > [cluster_limit $cluster] - 0.01} {
+      set late 1
     }
+  }
+  if {$late || [slew_of $inst] > $slew_limit} {
+    resize $inst $masters 1
+    return 0
   }
   return 1
 }
