@@ -196,6 +196,17 @@ doc/images/layout.png: build/flow/base/final.odb flow/image.tcl
 	$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > build/flow/base/layout_image.log 2>&1
 	@echo "flow: wrote $@"
 
+# Pictures of release 1.2's routed ECO layouts
+.PHONY: layout-images-r12
+
+layout-images-r12: doc/images/layout-r12-base.png doc/images/layout-r12-b0.png
+
+doc/images/layout-r12-%.png: build/flow/%_eco1/final.odb flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/flow/$*_eco1/final.def IMAGE_FILE=$@ \
+	$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > build/flow/$*_eco1/layout_image.log 2>&1
+	@echo "flow: wrote $@"
+
 # Pictures of the clock trees
 .PHONY: clock-tree-images
 

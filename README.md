@@ -77,7 +77,11 @@ power figures are the ones the goals were set from (a quarter below
 them). The clock tree pictures of the ECO layouts,
 [doc/images/clock-tree-base.png](doc/images/clock-tree-base.png) and
 [doc/images/clock-tree-b0.png](doc/images/clock-tree-b0.png), draw the
-roots, nodes, gate clones, branch buffers and leaves over the die.
+roots, nodes, gate clones, branch buffers and leaves over the die, and
+[doc/images/layout-r12-base.png](doc/images/layout-r12-base.png) and
+[doc/images/layout-r12-b0.png](doc/images/layout-r12-b0.png) show the
+routed ECO layouts of r28. Excerpts of its partial sign-off runs are in
+`runs/signoff/r28_*.txt`.
 
 Closed in release 1.2's work so far, each with the run above: the tree
 rebuilt from the frozen netlist with gate clones and the same stage count
