@@ -369,8 +369,10 @@ base ``65bd15e410a6096353fe366f7d36a9a0``, smaller outline
 ``e3743a4fc49dfe7793ae773d40490c14``. The layouts without the flag had
 the same checksums before the last change to the timing ECO stage (slew
 repair with buffers in the ECO layouts), which they do not use. A second
-build of both ECO layouts from commit 6e985fe (the same flow as a4289ad)
-on 7 threads gave the same two ECO checksums. The pictures
+build of both outlines on 7 threads, with the flow of a4289ad (the later
+commits change no flow behaviour), gave the base's ECO layout the same
+checksum, and left the smaller outline's ECO timing database unchanged,
+so that its finish stage was not redone. The pictures
 ``doc/images/layout-r12-base.png`` and ``layout-r12-b0.png`` (``make
 layout-images-r12``) and ``clock-tree-base.png`` and ``clock-tree-b0.png``
 (``make clock-tree-images``) are of these ECO layouts, and
