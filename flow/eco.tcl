@@ -157,26 +157,17 @@ while {$pass < $max_passes && ([violation_total $before] > 0 || ($pass < 2 && $b
 
   global_route -start_incremental
 
-  # Balance the clock tree on the extracted wires
-  # The tree was balanced on estimated wires, and routing moves each branch
-  # by -0.1 to +0.4 ns, so the latest branch is first made faster and then
-  # early branches are slowed again on the real wires. Only cluster drivers
-  # and leaves are resized, since a resized root or node would have its
-  # long net routed anew, and the second pass takes up what the first
-  # pass's routes moved.
-  if {$pass <= 2 && $balance_clock_tree} {
-    hold_launches eco 0.1
-    speed_up_latest eco 20
-    balance_clock_tree eco 0.6 {clusters leaves}
-  }
-
   # Repair the test controls' slews
   # Case analysis holds scan_en and test_mode constant in both modes, so
   # the repairs see no slew on the nets they drive, which sign-off still
   # checks; the gate clones made one test enable net reach up to eight
   # gates across the band. As at the tree stage, the case analysis is
   # lifted for one repair of slew and load on the routed wires, and the
-  # constraints are read again.
+  # constraints are read again. This repair comes before the tree is
+  # balanced: a resized gate clone drops the extracted wires of every net
+  # on its pins, the test enable's too, and the repair then judged that
+  # net on estimated wires (0.12 ns, where the extracted wires gave
+  # 0.95 ns) and left it.
   if {$pass == 1} {
     foreach mode {func shift} {
       set_mode $mode
@@ -188,6 +179,19 @@ while {$pass < $max_passes && ([violation_total $before] > 0 || ($pass < 2 && $b
     read_sdc -mode func $::env(SDC_FUNC)
     read_sdc -mode shift $::env(SDC_SHIFT)
     set_mode func
+  }
+
+  # Balance the clock tree on the extracted wires
+  # The tree was balanced on estimated wires, and routing moves each branch
+  # by -0.1 to +0.4 ns, so the latest branch is first made faster and then
+  # early branches are slowed again on the real wires. Only cluster drivers
+  # and leaves are resized, since a resized root or node would have its
+  # long net routed anew, and the second pass takes up what the first
+  # pass's routes moved.
+  if {$pass <= 2 && $balance_clock_tree} {
+    hold_launches eco 0.1
+    speed_up_latest eco 20
+    balance_clock_tree eco 0.6 {clusters leaves}
   }
 
   # Repair slew, capacitance and fanout
