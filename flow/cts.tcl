@@ -303,14 +303,17 @@ puts "cts: $branch_count branch buffers for the ungated sinks"
 # at the centre of its sinks. With 20 a leaf, three times as many leaves
 # were too weak for their sinks at clkbuf_8 and were made larger. A leaf
 # whose sinks span more than 250 um, as along a strip beside a bank row,
-# is cut again: such leaves gave up to 0.37 ns of slew at typical on the
-# routed wires even at clkbuf_16, against sign-off's 0.15 ns.
+# is cut again, however few its sinks: such leaves gave up to 0.37 ns of
+# slew at typical on the routed wires even at clkbuf_16, against sign-off's
+# 0.15 ns, and with only groups of 12 sinks or more cut, leaves of 8 to 11
+# that joined a bank's clock pins to flip-flops 700 um away still gave
+# 0.30 ns.
 set leaf_count 0
 set cluster_leaves {}
 foreach entry $level2 {
   lassign $entry cell net region members
   set leaves {}
-  foreach group [split_compact $members [part_count [llength $members] $leaf_sinks] $leaf_span [expr {$leaf_sinks / 3}]] {
+  foreach group [split_compact $members [part_count [llength $members] $leaf_sinks] $leaf_span 1] {
     lassign [centre_of $group] x y
     set leaf [clock_cell clock_leaf_$leaf_count [lindex $leaf_masters 2] $x $y]
     set output [clock_net clock_leaf_${leaf_count}_out]
@@ -466,13 +469,14 @@ foreach arm [dict keys $arms] {
 
 # Build the APB clock's tree
 # pclk's few sinks get the lower levels of the same tree: leaves of about 18
-# sinks by placement, each at the centre of its sinks, driven by one root
-# at the centre of the leaves. The tree builder's own tree gave 17 buffers,
+# sinks by placement, cut like the clk leaves where their sinks spread,
+# each at the centre of its sinks, driven by one root at the centre of the
+# leaves. The tree builder's own tree gave 17 buffers,
 # nine of them clkbuf_16, for these 95 sinks. The root stays out of the
 # rows above the pins, where the clk roots' arms leave at double spacing.
 set apb_net [[$block findBTerm pclk] getNet]
 set apb_sinks [lmap iterm [$apb_net getITerms] {sink_item $iterm}]
-set apb_groups [split_compact $apb_sinks [part_count [llength $apb_sinks] $leaf_sinks] $leaf_span [expr {$leaf_sinks / 3}]]
+set apb_groups [split_compact $apb_sinks [part_count [llength $apb_sinks] $leaf_sinks] $leaf_span 1]
 set apb_points [lmap group $apb_groups {list {} {*}[centre_of $group]}]
 set apb_root [clock_cell clock_apb_root $trunk_master {*}[centre_of $apb_points]]
 set apb_root_net [clock_net clock_apb_root_out]
@@ -606,8 +610,14 @@ foreach scene {ss_func ff_func} {
 
 # Repair setup and hold at both corners
 # Hold gets a margin beyond the SDC's uncertainty for the routed wires.
+# The repair rebuilds no cones of logic: the flag ECO taps named nets of
+# the dump lanes' adders, and a rebuilt cone keeps its cells' names on
+# other connections, so that in one build lane 0's overflow term lost its
+# net, the cell that had read it read its complement, and the ECO layout
+# failed the workload. Pin swaps stay: without them too, the smaller
+# outline's sts_ready port path was 0.24 ns short after routing.
 repair_design
-repair_timing -setup -hold -hold_margin 0.1
+repair_timing -setup -hold -hold_margin 0.1 -skip_remap
 
 # Legalize
 detailed_placement

@@ -42,11 +42,12 @@ global_route -congestion_report_file $results_dir/global_route_congestion.rpt -v
 
 # Repair timing on the global routes
 # The routes of the cells that the repair moves or adds are redone when the
-# incremental session closes.
+# incremental session closes. As at the tree stage, no cone of logic is
+# rebuilt, for the flag ECO's taps.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 0.1
+repair_timing -setup -hold -hold_margin 0.1 -skip_remap
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
