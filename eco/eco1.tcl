@@ -137,13 +137,63 @@ set overflow_terms {
   3 {_03195_ 1 _03189_ 1 _03110_ 1 _03105_ 0}
 }
 
+# Find a term's net
+# A term is taken from its synthesized net by name or, where the repairs
+# after the tree have renamed that net, from the first of its synthesized
+# loads that is still in the database with its function: every load of a
+# net carries its value, through any buffer that the repairs put in. The
+# table gives up to three loads of each term (cell, pin and function, read
+# from the synthesized netlist). In one build the repairs split lane 0's
+# term _02026_ and left its name on no net, and its driver had been
+# restructured at the tree stage, so neither the name nor the driver holds.
+# Equivalence with the patched RTL proves the terms taken.
+set term_loads {
+  _02283_ {_30979_/B1/a31oi _30984_/A2/o21a _30986_/A2/o21a}
+  _02278_ {_30979_/A2/a31oi _30984_/B1/o21a _30986_/B1/o21a}
+  _00793_ {_29526_/B/nor2 _30725_/B1_N/o21bai _30736_/B/nor2}
+  _02026_ {_30731_/A/inv _30734_/A/nor2 _30737_/A/nor2}
+  _02618_ {_31305_/B1_N/o21bai _31311_/A2/o21a _31313_/A1/o21a}
+  _02616_ {_31306_/B/nand2 _31311_/B1/o21a _31313_/B1/o21a}
+  _02480_ {_31186_/B1/a21oi _31193_/A1/o21a _31195_/A1/o21a}
+  _02499_ {_31190_/B/nand2 _31193_/B1/o21a _31195_/B1/o21a}
+  _02899_ {_31581_/A/inv _31590_/A2/o21a _31592_/A2/o21a}
+  _02903_ {_31585_/B/nand2 _31590_/B1/o21a _31592_/B1/o21a}
+  _02780_ {_31472_/B1/a21o _31474_/B1/a21o _31476_/B1/a21o}
+  _02768_ {_31454_/A/inv _31468_/A2/o21ai}
+  _03195_ {_31874_/A2/o21a _31878_/A2/o21a _31882_/A2/o21a}
+  _03189_ {_31880_/B1_N/o21ba _31904_/B2/o2bb2ai _31917_/A2/o21a}
+  _03110_ {_31788_/A1/o21ai _31793_/B1/a21o _31796_/A2/o21a}
+  _03105_ {_31788_/B1/o21ai _31793_/A1/a21o _31796_/B1/o21a}
+  _18701_ {_45773_/A/inv _54945_/B2/o2bb2a}
+  _18754_ {_45826_/A/and2 _45832_/A1/a221o _45833_/A1/a22oi}
+  _01196_ {_29929_/C1/a221oi _29941_/C1/a221oi _29989_/C1/a221oi}
+}
+
+proc term_net {name} {
+  set net [$::block findNet $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  foreach load [dict get $::term_loads $name] {
+    lassign [split $load /] inst_name pin function
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL" || ![regexp "^sky130_fd_sc_hd__${function}_\\d+\$" [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      puts "eco1: term $name taken at its load $inst_name/$pin, on net [[$iterm getNet] getName]"
+      return [$iterm getNet]
+    }
+  }
+  error "term $name: no net of that name and none of its loads [dict get $::term_loads $name] in the release database"
+}
+
 # Gate a pair of overflow terms
 # The output is high when neither term shows an overflow. NOR-type gates
 # keep the flag one fast stage behind the adders, whose overflow terms are
 # among the latest signals of the block.
 proc no_overflow {name first first_level second second_level} {
-  set first [find_net $first]
-  set second [find_net $second]
+  set first [term_net $first]
+  set second [term_net $second]
   set output [list new $name]
   if {$first_level && $second_level} {
     add_cell $name sky130_fd_sc_hd__nor2_1 [list A $first B $second Y $output]
@@ -497,8 +547,8 @@ add_cell eco1_result_bit55 sky130_fd_sc_hd__and2b_1 \
 # Synthesis folded bit 55's zero into the load terms of both entries, so
 # the term that loads the result is added ahead of each D pin. The load
 # nets are the bit-54 entries' own, found by simulation.
-set load_spare [tap [find_net _18701_] load_spare]
-set load_head [tap [find_net _18754_] load_head]
+set load_spare [tap [term_net _18701_] load_spare]
+set load_head [tap [term_net _18754_] load_head]
 foreach {name flop load} [list eco1_spare_bit55 "u_res_queue.spare_data\[55\]\$_DFFE_PP_" $load_spare \
     eco1_head_bit55 "u_res_queue.res_data\[55\]\$_DFFE_PP0P_" $load_head] {
   set old [pin_net $flop D]
@@ -508,7 +558,7 @@ foreach {name flop load} [list eco1_spare_bit55 "u_res_queue.spare_data\[55\]\$_
 
 # ID register version 0x02
 # The ID word's load term clears bit 8 and sets bit 9 of the response.
-set id_load [tap [find_net _01196_] id_load]
+set id_load [tap [term_net _01196_] id_load]
 set flop "u_csr.response_rdata\[8\]\$_DFFE_PP_"
 set old [pin_net $flop D]
 reconnect $flop D [new_net eco1_version_bit8]
