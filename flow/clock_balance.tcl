@@ -142,11 +142,16 @@ proc read_clock_tree {} {
 # stay within bounds, so the latest arrival never moves. A weak driver is
 # the most sensitive to wire that an estimate misses, so the bound on the
 # trunk's slews is tighter before routing than on the extracted wires.
-proc balance_clock_tree {stage trunk_slew_limit levels} {
+# On a routed layout, a resized cell drops the extracted wires of the nets
+# on its pins and the timer estimates them instead; the refresh script,
+# run at the start of each pass, reads the extracted parasitics again,
+# which still hold, since a resize moves no wire.
+proc balance_clock_tree {stage trunk_slew_limit levels {refresh {}}} {
   read_clock_tree
   set clusters [dict keys $::tree_leaves]
   set total 0
   foreach pass {1 2 3} {
+    uplevel #0 $refresh
     set ::balance_target [tcl::mathfunc::max {*}[lmap cluster $clusters {cluster_arrival $cluster}]]
     set ::balance_mean [mean_arrival]
     set smaller 0
@@ -341,4 +346,44 @@ proc speed_up_latest {stage rounds} {
     if {!$kept} break
   }
   return $sped
+}
+
+# Size up leaves over the slew bound on the extracted wires
+# Within a pass of balancing, a leaf made smaller is judged on estimated
+# wires, which read its slew low: on one routed build, 61 leaves came out
+# over 0.22 ns at ss, up to 0.29 ns, and sign-off read their clock pins at
+# up to 0.155 ns at tt against 0.15 ns. With the extracted parasitics read
+# again, each leaf whose slowest sink pin is over the bound is made one
+# size larger, round by round until none is, and is kept out of later
+# balancing.
+proc leaf_slew {leaf} {
+  tcl::mathfunc::max {*}[lmap pin [dict get $::tree_sinks $leaf] {get_property $pin slew_max_rise}]
+}
+
+proc fix_leaf_slews {stage slew_limit refresh} {
+  read_clock_tree
+  set total 0
+  for {set round 0} {$round < 4} {incr round} {
+    uplevel #0 $refresh
+    set over {}
+    dict for {leaf pins} $::tree_sinks {
+      if {[leaf_slew $leaf] > $slew_limit} {
+        lappend over $leaf
+      }
+    }
+    set sized 0
+    foreach leaf $over {
+      if {[resize $leaf $::leaf_masters 1]} {
+        incr sized
+        if {$leaf ni $::balance_kept} {
+          lappend ::balance_kept $leaf
+        }
+      }
+    }
+    puts [format "%s: %d leaves over %.2f ns of slew at their pins, %d made larger" $stage [llength $over] $slew_limit $sized]
+    incr total $sized
+    if {$sized == 0} break
+  }
+  uplevel #0 $refresh
+  return $total
 }

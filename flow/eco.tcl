@@ -42,6 +42,16 @@ proc extract_signoff_corners {name} {
   }
 }
 
+# Read a round's extracted parasitics again
+proc read_extracted {name} {
+  global eco_dir
+  foreach {corner scenes} {max {ss_func ss_shift} min {ff_func ff_shift}} {
+    foreach scene $scenes {
+      read_spef -corner $scene $eco_dir/${name}_$corner.spef
+    }
+  }
+}
+
 proc read_file {path} {
   set handle [open $path]
   set text [read $handle]
@@ -187,11 +197,14 @@ while {$pass < $max_passes && ([violation_total $before] > 0 || ($pass < 2 && $b
   # early branches are slowed again on the real wires. Only cluster drivers
   # and leaves are resized, since a resized root or node would have its
   # long net routed anew, and the second pass takes up what the first
-  # pass's routes moved.
+  # pass's routes moved. The extracted parasitics are read again at each
+  # balance pass, and leaves over the slew bound are then made larger.
   if {$pass <= 2 && $balance_clock_tree} {
+    set refresh [list read_extracted pass[expr {$pass - 1}]]
     hold_launches eco 0.1
     speed_up_latest eco 20
-    balance_clock_tree eco 0.6 {clusters leaves}
+    balance_clock_tree eco 0.6 {clusters leaves} $refresh
+    fix_leaf_slews eco $::leaf_slew_limit $refresh
   }
 
   # Repair slew, capacitance and fanout
