@@ -158,9 +158,9 @@ These are release 1.0's figures (run r24); the latest sinks of release
 corner, matching the neighbours' trees. The smaller outline's latest sink
 at ss lies 5 ps inside it.
 
-Release 1.2's rebuilt tree, not signed off yet, gives these arrivals on
-the ECO layouts (run r28, commit a4289ad), with the change from the
-figures above in brackets:
+Release 1.2's rebuilt tree, not signed off (see the README), gives these
+arrivals on the ECO layouts (run r29, commit 6b119f8), with the change from
+the figures above in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -169,17 +169,17 @@ figures above in brackets:
      - base: earliest, mean, latest (ns)
      - smaller: earliest, mean, latest (ns)
    * - ss_100C_1v60
-     - 2.105, 2.726, 2.956 (-0.301, -0.215, -0.304)
-     - 2.145, 2.714, 2.873 (-0.445, -0.405, -0.622)
+     - 2.124, 2.677, 2.919 (-0.282, -0.264, -0.341)
+     - 2.012, 2.742, 2.938 (-0.578, -0.377, -0.557)
    * - tt_025C_1v80
-     - 1.166, 1.491, 1.657 (-0.154, -0.144, -0.158)
-     - 1.182, 1.491, 1.598 (-0.242, -0.237, -0.371)
+     - 1.175, 1.468, 1.600 (-0.145, -0.167, -0.215)
+     - 1.121, 1.506, 1.641 (-0.303, -0.222, -0.328)
    * - ff_n40C_1v95
-     - 0.774, 0.976, 1.103 (-0.093, -0.110, -0.118)
-     - 0.778, 0.976, 1.054 (-0.149, -0.162, -0.261)
+     - 0.779, 0.963, 1.046 (-0.088, -0.123, -0.175)
+     - 0.737, 0.986, 1.073 (-0.190, -0.152, -0.242)
 
-The mean arrival, from which the port budgets count, comes 0.22 ns
-(base) and 0.41 ns (smaller) earlier at ss, so a top balanced to the
+The mean arrival, from which the port budgets count, comes 0.26 ns
+(base) and 0.38 ns (smaller) earlier at ss, so a top balanced to the
 earlier releases must move its reference for release 1.2; the hand-off's views and
 constraints carry the figures of the layouts they were written from. The
 port budgets of the constraints count from the mean arrival at the
