@@ -398,6 +398,21 @@ check-reset-x-faults: build/flow/base/final.v
 check-equivalence-final: build/flow/$(VARIANT)/final.odb
 	$(MAKE) equivalence NETLIST=build/flow/$(VARIANT)/final.v EQ_DIR=build/eq-final-$(VARIANT)
 
+# The equivalence runs merge the clock gate clones into their gates first;
+# the merge must refuse a clone on another enable or a tied test enable.
+.PHONY: check-gate-clone-merge-faults
+check-gate-clone-merge-faults: build/flow/base_eco1/final.odb
+	@for fault in enable-swapped test-enable-low; do \
+	  dir=build/clone-merge-faults/$$fault; rm -rf $$dir; mkdir -p $$dir; \
+	  cp build/flow/base_eco1/final.def build/flow/base_eco1/final.v $$dir/; \
+	  python3 tests/cases/l2_clone_faults.py $$fault $$dir/final.def > $$dir/plant.log 2>&1 \
+	    || { cat $$dir/plant.log; echo "clone merge faults: could not plant $$fault"; exit 1; }; \
+	  if python3 scripts/merge_gate_clones.py $$dir/final.v $$dir/merged.v > $$dir/merge.log 2>&1; then \
+	    cat $$dir/merge.log; echo "clone merge faults: FAIL, $$fault was merged"; exit 1; \
+	  fi; \
+	  grep "refused" $$dir/merge.log | head -1; echo "clone merge faults: $$fault refused"; \
+	done
+
 # Sign-off
 # Rebuild both outlines to GDS side by side, each followed by its saturation
 # flag ECO (release 1.2), then sign off all four configurations side by side
@@ -451,6 +466,7 @@ signoff-own-eco1:
 	$(MAKE) check-clock-tree VARIANT=base_eco1 FLOW_THREADS=2
 	$(MAKE) check-clock-tree VARIANT=b0_eco1 FLOW_THREADS=2
 	$(MAKE) check-routed-floorplan-eco1
+	$(MAKE) check-gate-clone-merge-faults
 	$(MAKE) eco1-equivalence VARIANT=base THREADS=2
 	$(MAKE) eco1-equivalence VARIANT=b0 THREADS=2
 	$(MAKE) check-scan check-reset-x-eco1 VARIANT=base_eco1 THREADS=2
