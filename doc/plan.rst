@@ -329,7 +329,9 @@ in the die's far corners.
    which drives harder than a gate.
 3. Each cluster is cut by placement into leaves of about 18 sinks, each at
    the centre of its sinks, and a leaf whose sinks span more than 250 um,
-   as along a strip beside a bank row, is cut again.
+   as along a strip beside a bank row, is cut again, however few its
+   sinks; a bank clock pin far from its nearest flip-flops can so get a
+   leaf of its own.
 4. The clusters are cut into zones of about 20, west to east along the
    band and by placement in the east end, with a zone wider than 500 um
    cut again. A node stands at the centre of its zone's clusters, held
@@ -354,7 +356,8 @@ in the die's far corners.
    arrival, since the port budgets count from the mean and a later launch
    comes straight off such a path.
 7. ``pclk`` gets its own tree of the same lower levels: its 95 sinks hang
-   on six to eight leaves, driven by one root at the leaves' centre.
+   on leaves of about 18, cut the same way where they spread, driven by
+   one root at the leaves' centre.
 8. The tree's cells and nets are marked so that the repairs leave them as
    built.
 
@@ -363,9 +366,16 @@ wires in its first two passes: the latest branch's cluster driver, or else
 its latest leaf, is made one size larger while that brings its latest sink
 earlier without delaying the tree's, and then gate clones, branch buffers
 and leaves of branches that arrive early are made smaller under the same
-rule as above. Its first pass also repairs the slew of the test controls'
-nets with their case analysis lifted, as the tree stage does, since the
-gate clones share their gate's test enable.
+rule as above. A resized cell drops the extracted wires of its nets, so
+each balance pass reads the extraction again (a resize moves no wire),
+and leaves whose sink pins are over 0.22 ns of slew at ss are then made
+larger and kept out of later balancing. Its first pass also repairs the
+slew of the test controls' nets with their case analysis lifted, as the
+tree stage does, since the gate clones share their gate's test enable;
+that repair comes before the balancing, whose resized clones would
+otherwise leave the shared net on estimated wires. The repairs after the
+tree rebuild no cones of logic, so the flag ECO's tapped nets keep their
+names and functions.
 
 The clones are a layout change of the frozen netlist, like buffers, and
 equivalence proves them. Clock buffers and inverters and the clock gates
