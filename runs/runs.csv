@@ -83,3 +83,9 @@ r28_clock_tree,C2+eco1,base,2544 x 1272,routed check,0.135,0.000,12.947,0.101,,0
 r28_clock_tree,C2+eco1,b0,2544 x 1174,routed check,0.199,0.000,15.709,0.101,,0,,,trial 22: 2.872 / 0.539 ns; clock power 13.638 mW; dropped
 r28_clock_tree,C2,base,2544 x 1272,signoff,,,,,,,,,trial 23 (tree of 19): partial sign-off: clocks fail (clock pin slew 299 ps at tt on 144 pins); electrical fails (12 pins at 0.80 ns); led to trial 24
 r28_clock_tree,C2,b0,2544 x 1174,eco,0.225,0.000,14.573,0.100,,0,,,trial 25 (every long leaf cut): no slew miss in the timing ECO; the flag ECO stopped on a renamed net; not committed
+r29_release_1_2,C2+eco1,base,2544 x 1272,signoff,,,,,,,,,trial 26 (every long leaf cut; test control repair before balancing): power check alone 13.057 mW clock power; flag ECO stopped on a restructured driver; dropped
+r29_release_1_2,C2,b0,2544 x 1174,global_route,-0.336,-0.336,13.134,0.100,,,,,trial 27 (repairs without pin swaps or rebuilt cones): sts_ready -0.125 ns after the timing ECO; stopped
+r29_release_1_2,C2+eco1,base,2544 x 1272,signoff,0.333,0.000,,0.099,,0,,,trial 28 (no rebuilt cones): clock pin slew 154.7 ps at tt on 38 pins; 2.850 / 0.505 ns; clock power 13.136 mW; led to trial 29
+r29_release_1_2,C2+eco1,b0,2544 x 1174,signoff,0.172,0.000,,0.101,,0,,,trial 28: clock pin slew 152.2 ps at tt on 23 pins; 2.938 / 0.716 ns; clock power 13.738 mW; led to trial 29
+r29_release_1_2,C2+eco1,base,2544 x 1272,signoff,0.337,0.000,,0.099,,0,622392,,trial 29 (routed balance on extracted wires; leaves over the slew bound made larger): release 1.2 layouts; 2.919 / 0.571 ns; clock power 13.258 mW; power 115.51 mW
+r29_release_1_2,C2+eco1,b0,2544 x 1174,signoff,0.229,0.000,,0.101,,0,623587,,trial 29: release 1.2 layouts; 2.938 / 0.715 ns; clock power 13.907 mW; power 117.29 mW

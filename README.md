@@ -11,14 +11,16 @@ stepping's shorter outline from the same frozen netlist.
 
 ![Routed base outline, 2,544 x 1,272 um](doc/images/layout.png)
 
-**Release 1.2** (in progress, **not signed off**) rebuilds the clock tree
-of both outlines from the same frozen netlist and placement and carries the
-release 1.1 flag ECO onto the new databases; see [Release 1.2](#release-12).
-The head's `make` and `make signoff` build release 1.2. **Release 1.1**
-(commit 4554848) stays the signed-off release: it adds the CIR saturation
-flag (result bit 55) and ID version 0x02 as an ECO on both routed release
-1.0 databases; see [Release 1.1](#release-11) and [Rebuilding a
-release](#rebuilding-a-release).
+**Release 1.2** (**not signed off**) rebuilds the clock tree of both
+outlines from the same frozen netlist and placement and carries the release
+1.1 flag ECO onto the new databases; see [Release 1.2](#release-12). Its
+clean-clone release run (r29) gave `SIGNOFF PASS` on both outlines without
+the flag, but both ECO configurations fail their clock power goals, which
+stay open. The head's `make` and `make signoff` build release 1.2.
+**Release 1.1** (commit 4554848) stays the signed-off release: it adds the
+CIR saturation flag (result bit 55) and ID version 0x02 as an ECO on both
+routed release 1.0 databases; see [Release 1.1](#release-11) and
+[Rebuilding a release](#rebuilding-a-release).
 
 Both outlines are **signed off** and released as **release 1.0** (commit
 7538df2): a clean-clone `make signoff` with the sign-off command's release
@@ -45,76 +47,86 @@ ones. Release 1.2 builds the tree with the project's own script
 (`flow/cts.tcl`, plan section Clock tree): four stages to every sink, a
 root above the pin for each arm, a node for each zone, a clone of the
 clock gate for each cluster of about 100 flip-flops (or a branch buffer for
-the free ones) and a leaf for about 18 sinks; early branches are slowed by
-smaller cells, and the timing ECO stage balances again on the routed wires.
-The clones are a layout change of the frozen netlist, which equivalence
-proves. `pclk` keeps a tree of its own. The flag ECO (`eco/eco1.tcl`) now
-picks its clock leaves from the new tree's arrivals. The project's clock
-tree check fails on any cell other than a clock buffer, inverter or gate on
-the tree, and reads open items from `signoff/pending`.
+the free ones) and a leaf for about 18 sinks, cut again wherever its sinks
+spread over 250 um; early branches are slowed by smaller cells, and the
+timing ECO stage balances again on the extracted wires and makes larger
+every leaf that routing left over the slew bound. The clones are a layout
+change of the frozen netlist, which equivalence proves. `pclk` keeps a
+tree of its own. The repairs after the tree rebuild no logic, so the flag
+ECO (`eco/eco1.tcl`) finds its tapped nets on the new databases; it picks
+its clock leaves from the new tree's arrivals. The project's clock tree
+check fails on any cell other than a clock buffer, inverter or gate on the
+tree, and reads open items from `signoff/pending`.
 
-Figures of the ECO layouts at commit a4289ad (run r28: the project's clock
-tree check and sign-off runs of placement, routing, power, slack,
-constraints, clocks and electrical, with `--record`), with release 1.1's
-beside them (run r27, commit 4554848):
+One clean-clone `make signoff SIGNOFF_ARGS=--release SIGNOFF_RUN=r29
+FLOW_THREADS=7` at commit 3e0008b (run r29, 6,949 s on 15 cores) rebuilt
+all four layouts with the DEF checksums of the development build and gave,
+with the release bars, `SIGNOFF PASS` on both outlines without the flag
+(the base's 13 review faults caught) and `SIGNOFF FAIL` on both ECO
+configurations, where the clock power goal is the one item that failed:
+their 30 other checks passed, the five ECO faults caught among them (both
+clone faults: the swapped enable by sign-off's equivalence, the tied test
+enable by the project's scan shift check). The run's own checks stopped
+at their first equivalence of a final netlist, which was inconclusive on
+the gate clones; after the fix (the clones are merged into their gates for
+the checker, commit e6eaa05), `make signoff-own-all` on the same layouts
+passed every own check in 539 s. The `lock` check was not applicable in
+the clone, which had no copy of the specification beside it; `signoff
+lock` passes in the working tree.
 
-| target | limit | base 1.1 | base 1.2 | smaller 1.1 | smaller 1.2 | state | run, commit (1.2) |
-|---|---|---|---|---|---|---|---|
-| latest clock sink at ss (max RC, 5% OCV) | 3.0 ns | 3.261 ns | 2.956 ns | 3.497 ns | 2.873 ns | met | r28 clock tree check, a4289ad |
-| skew at ss | 0.5 ns | 0.831 ns | 0.629 ns | 0.992 ns | 0.502 ns | missed, listed | r28 clock tree check, a4289ad |
-| insertion at tt and ff | 3.5 ns | | 1.657, 1.103 ns | | 1.598, 1.054 ns | met | r28 clock tree check, a4289ad |
-| clock power (workload, tt) | 12.80 / 13.61 mW | 17.07 mW | 12.931 mW | 18.15 mW | 13.709 mW | missed, listed | r28 partial sign-off, a4289ad |
-| power (workload, tt) | release 1.1's | 119.45 mW | 115.33 mW | 121.27 mW | 117.14 mW | met | r28 partial sign-off, a4289ad |
-| setup slack, func at ss | >= 0 | +0.600 ns | +0.340 ns | +0.515 ns | +0.454 ns | met | r28 partial sign-off, a4289ad |
-| hold slack at ff | >= 0 | +0.096 ns | +0.101 ns | +0.102 ns | +0.101 ns | met | r28 partial sign-off, a4289ad |
-| clock pin slew at tt | 150 ps | | 304 ps | | 221 ps | failed, listed | r28 partial sign-off, a4289ad |
-| electrical (slew, load, fanout) | clean | clean | clean | clean | clean (29 pins at 0.92 ns without the flag) | failed without the flag, listed | r28 partial sign-off, a4289ad |
-| structure of the tree | clock buffers, inverters and gates only | | met | | met | met | r28 clock tree check, a4289ad |
-| SIGNOFF PASS with the release bars | every configuration | PASS (r27) | not run | PASS (r27) | not run | open | |
+Figures of the ECO layouts (run r29 at commit 3e0008b, whose layouts have
+the DEF checksums of the development build of the same flow; the
+project's clock tree check, and sign-off's own figures), with release
+1.1's beside them (run r27, commit 4554848):
 
-Release 1.1's figures are those of run r27 at commit 4554848; its clock
-power figures are the ones the goals were set from (a quarter below
-them). The clock tree pictures of the ECO layouts,
+| target | limit | base 1.1 | base 1.2 | smaller 1.1 | smaller 1.2 | state |
+|---|---|---|---|---|---|---|
+| latest clock sink at ss (max RC, 5% OCV) | 3.0 ns | 3.261 ns | 2.919 ns | 3.497 ns | 2.938 ns | met |
+| skew at ss | 0.5 ns | 0.831 ns | 0.571 ns | 0.992 ns | 0.715 ns | missed, listed |
+| insertion at tt and ff | 3.5 ns | | 1.600, 1.046 ns | | 1.641, 1.073 ns | met |
+| clock power (workload, tt) | 12.80 / 13.61 mW | 17.07 mW | 13.258 mW | 18.15 mW | 13.907 mW | missed, listed |
+| power (workload, tt) | release 1.1's | 119.45 mW | 115.51 mW | 121.27 mW | 117.29 mW | met |
+| setup slack, func at ss | >= 0 | +0.600 ns | +0.337 ns | +0.515 ns | +0.229 ns | met |
+| hold slack at ff | >= 0 | +0.096 ns | +0.099 ns | +0.102 ns | +0.101 ns | met |
+| clock pin slew at tt | 150 ps | | 148.1 ps | | 148.7 ps | met |
+| electrical (slew, load, fanout) | clean | clean | clean | clean | clean | met |
+| structure of the tree | clock buffers, inverters and gates only | | met | | met | met |
+| flag ECO: cells added, nets rerouted, start cells moved | 200, 400, 0 | | 77, 253, 0 | | 81, 358, 0 | met |
+| SIGNOFF PASS with the release bars | every configuration | PASS (r27) | PASS without the flag, FAIL with it (clock power) | PASS (r27) | PASS without the flag, FAIL with it (clock power) | open |
+
+Release 1.1's clock power figures are the ones the goals were set from
+(a quarter below them). The routed DEF checksums of the r29 layouts are
+in the record `runs/r29_release_1_2.rst`, with the trials since r28 and
+the clock power by level. The clock tree pictures of the ECO layouts,
 [doc/images/clock-tree-base.png](doc/images/clock-tree-base.png) and
 [doc/images/clock-tree-b0.png](doc/images/clock-tree-b0.png), draw the
 roots, nodes, gate clones, branch buffers and leaves over the die, and
 [doc/images/layout-r12-base.png](doc/images/layout-r12-base.png) and
 [doc/images/layout-r12-b0.png](doc/images/layout-r12-b0.png) show the
-routed ECO layouts of r28. Excerpts of its partial sign-off runs are in
-`runs/signoff/r28_*.txt`.
+routed ECO layouts. Excerpts of the release run are in
+`runs/signoff/r29_*.txt`.
 
-Closed in release 1.2's work so far, each with the run above: the tree
-rebuilt from the frozen netlist with gate clones and the same stage count
-to every sink, the latest sink at ss under 3.0 ns and every corner under
-3.5 ns, total power under release 1.1's, setup and hold met, the flag ECO
-carried onto the new databases with its leaves taken from the new tree's
-arrivals, the clock tree check's structural item (seen to fail on a planted
-non-clock buffer), the review rows L2-1 to L2-4 (the two clone faults are
-in both ECO configurations but have not been run yet), the stage budget in the plan and the new insertion
-figures in the integration notes.
+What stays open in release 1.2 (each in `signoff/pending` with its figure
+and cause, and in the records of r28 and r29):
 
-What stays open in release 1.2 (each in `signoff/pending` with its best
-figure and cause, and in the record of r28):
-
-- Sign-off's clock check fails on all four layouts: clock pin slew at tt
-  up to 304 ps against 150 ps on strip leaves beside the north banks (base)
-  and on `pclk` leaves (smaller outline). No step after routing sizes or
-  splits a leaf that routing made too slow.
-- Sign-off's electrical check fails on the smaller outline's layout without
-  the flag: the gate clones share their gate's test enable net, which
-  reaches 0.92 ns of slew at ss; the timing ECO stage's repair of that net
-  found nothing to repair, for a reason not yet understood.
-- Skew at ss is 0.629 ns (base) and 0.502 ns (smaller) against 0.5 ns: the
-  nodes' outputs arrive 0.34 and 0.40 ns apart, since each arm is one stage
-  from the pin to nodes 250 to 2,000 um away.
-- Clock power is 24.2% and 24.5% below release 1.1's against 25%: the
-  leaves take 71% of it, most of that the flip-flops' clock pins and the
-  leaves' own wire.
-- No whole sign-off run, release run or hand-off of release 1.2 was made;
-  the fault check with the two new clone faults, DRC, LVS, antennas,
-  equivalence, scan shift and the gate simulation were not run on its
-  layouts. The design review's rows L2-1 to L2-4 name the checks that
-  cover each case.
+- Clock power is 22.3% (base) and 23.4% (smaller) below release 1.1's
+  against 25%. The leaves take 9.0 and 9.1 mW of 13.3 and 13.9 mW, most of
+  it the flip-flops' clock pins and the leaves' own wire. The best routed
+  trial (12.862 mW, r28 trial 19) failed sign-off's clock slew at tt;
+  cutting the leaves that spread and sizing up the leaves that routing
+  left slow cost 0.33 and 0.20 mW over r28. Leaves of 20 sinks, split
+  leaves and wider spacing above the leaves were tried in r28 and saved
+  nothing or made the latest sink later.
+- Skew at ss is 0.571 ns (base) and 0.715 ns (smaller) against 0.5 ns.
+  The nodes' outputs arrive 0.35 and 0.45 ns apart, since each arm is one
+  stage from the pin to nodes 250 to 2,000 um away. In the smaller
+  outline a bank clock pin far from its nearest flip-flops now has a leaf
+  of its own and comes 0.7 ns before the latest sink.
+- No clean-clone release run has passed every own check of release 1.2
+  in one go: r29 stopped at the clones' equivalence, which was fixed after
+  it and passed on the same layouts in a separate run. The hand-off that
+  r29 packed carries the failing ECO verdicts in its manifests.
+- The lock check of the release run was not applicable (see above).
 
 ## Rebuilding a release
 
@@ -131,6 +143,14 @@ DEFs with the checksums of r27 (base `da3fb385e1fc7c4987facfee14e7d8cd`,
 smaller `0878134d6937fffdfa10f8f6a9de585b`, base ECO
 `e6601133868e44cbe359e92eac41b250`, smaller ECO
 `cdc3b81d109fa05c7593534f869532d0`).
+
+Release 1.2 is built at the head by `make signoff SIGNOFF_ARGS=--release
+SIGNOFF_RUN=NAME FLOW_THREADS=7`; run r29 (commit 3e0008b) gave routed
+DEFs with these checksums, the same as the development build of the same
+flow on 7 threads: base `2992eb2040cbfe6ff202351437d9066a`, smaller
+`59b72417967d213789f2ac1610d6187e`, base ECO
+`4103963ce90383d2ab65af9b9f0516fe`, smaller ECO
+`6dcf7299468bf709bd92a90d5c911a77`. Later commits change no layout.
 
 ## Targets and results of release 1.0
 
