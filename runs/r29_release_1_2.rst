@@ -304,7 +304,7 @@ partner for the gate clones' latches, and gave no answer after 540 s, so
 the later own checks of that run, those of the ECO layouts among them,
 did not run. The clones are now merged into their gates in the checker's
 copy, and the merge refuses a clone whose enable or test enable does not
-come from its gate's (``scripts/merge_gate_clones.py``, commit e6eaa05;
+come from its gate's (``scripts/merge_gate_clones.py``, commits 19d14b7 and db850fb;
 ``make check-gate-clone-merge-faults`` plants both clone faults and sees
 the merge refuse each). ``make signoff-own-all`` on the same layouts (the
 development build, same checksums) then passed every own check in 539 s:

@@ -69,7 +69,7 @@ clone faults: the swapped enable by sign-off's equivalence, the tied test
 enable by the project's scan shift check). The run's own checks stopped
 at their first equivalence of a final netlist, which was inconclusive on
 the gate clones; after the fix (the clones are merged into their gates for
-the checker, commit e6eaa05), `make signoff-own-all` on the same layouts
+the checker, commits 19d14b7 and db850fb), `make signoff-own-all` on the same layouts
 passed every own check in 539 s. The `lock` check was not applicable in
 the clone, which had no copy of the specification beside it; `signoff
 lock` passes in the working tree.
