@@ -306,7 +306,10 @@ did not run. The clones are now merged into their gates in the checker's
 copy, and the merge refuses a clone whose enable or test enable does not
 come from its gate's (``scripts/merge_gate_clones.py``, commits 19d14b7 and db850fb;
 ``make check-gate-clone-merge-faults`` plants both clone faults and sees
-the merge refuse each). ``make signoff-own-all`` on the same layouts (the
+the merge refuse each). A later commit holds each clone's clock to its
+gate's clock as well (a clone moved by hand onto the ``pclk`` tree was
+refused; the final netlists of the base and of the smaller outline's ECO
+layout still merge); the own checks below ran before it. ``make signoff-own-all`` on the same layouts (the
 development build, same checksums) then passed every own check in 539 s:
 
 .. list-table::

@@ -13,10 +13,10 @@
 # The merge is refused, and the script fails, unless each clone is a clock
 # gate like its gate and its enable (GATE) and test enable (SCE) come from
 # the same source as the gate's: the same net, or nets that buffers drive
-# from the same net. Its clock input needs no such test, since clock
-# buffers pass the clock unchanged and the checker does not compare clock
-# tree cells. A clone on another enable or test enable is thus caught here
-# rather than merged away.
+# from the same net. Its clock input must likewise come from its gate's
+# clock through clock buffers alone, since the merge puts its registers on
+# the gate's clock. A clone on another enable, test enable or clock is thus
+# caught here rather than merged away.
 
 import argparse
 import re
@@ -93,7 +93,7 @@ def main():
             continue
         clone_pins = instances[clone][1]
         base_pins = instances[base][1]
-        for pin in ("GATE", "SCE"):
+        for pin in ("GATE", "SCE", "CLK"):
             ours = source(clone_pins.get(pin, ""), instances, drivers)
             theirs = source(base_pins.get(pin, ""), instances, drivers)
             if not ours or ours != theirs:
