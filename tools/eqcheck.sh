@@ -51,7 +51,7 @@ fi
 # enable and test enable; the checker pairs registers by name and finds no
 # partner for a clone's latch, so the proof is inconclusive. The clones are
 # joined back to their gates in the copy, which the merge refuses unless
-# each clone's enable and test enable come from its gate's.
+# each clone's enable, test enable and clock come from its gate's.
 if grep -q 'sky130_fd_sc_hd__sdlclkp_[0-9]* \\\?[^ ]*_clone[0-9]' "$inputs/net.v"; then
   python3 scripts/merge_gate_clones.py "$inputs/net.v" "$inputs/merged.v"
   mv "$inputs/merged.v" "$inputs/net.v"
