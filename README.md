@@ -106,6 +106,20 @@ roots, nodes, gate clones, branch buffers and leaves over the die, and
 routed ECO layouts. Excerpts of the release run are in
 `runs/signoff/r29_*.txt`.
 
+Closed in release 1.2, each by run r29 at commit 3e0008b: the tree
+rebuilt from the frozen netlist with gate clones and four stages to every
+sink; the latest sink at ss under 3.0 ns and every corner under 3.5 ns
+(clock tree check); sign-off's clock slew, electrical, timing, DRC, LVS,
+antenna, IR, equivalence, gate simulation, crossings and record checks on
+all four layouts; total power under release 1.1's; the flag ECO carried
+onto the new databases within its goals (no start cell moved, 77 and 81
+cells, 253 and 358 nets), with its leaves from the new tree's arrivals;
+the two clone faults caught; `SIGNOFF PASS` with the release bars on both
+outlines without the flag; the own checks on all four layouts (after the
+clone merge, in a separate run on the same layouts); review rows L2-1 to
+L2-4, the stage budget in the plan and the insertion figures in the
+integration notes.
+
 What stays open in release 1.2 (each in `signoff/pending` with its figure
 and cause, and in the records of r28 and r29):
 
