@@ -80,8 +80,18 @@ set scan_lockup_master sky130_fd_sc_hd__dlxtn_1
 set scan_port_buffer_master sky130_fd_sc_hd__buf_2
 
 # Routing layers
+# Nets that drive clock cells keep to met3 and met4 in the stages up to
+# detailed placement, which stay as released. From the clock tree on they
+# may take every signal layer, as the leaves' nets do: the router weighs
+# each layer's resistance, so the long arms stay on met3 and met4, while
+# the cluster drivers' nets take met1 and met2 in part, the cheaper in
+# capacitance per micron (0.13 fF against 0.17 on met3 and met4 in r29's
+# extraction). Held to met3 and met4, the base's global routes of gates,
+# clones and branch buffers held 1.1 pF more wire.
 set signal_layers met1-met4
 set clock_layers met3-met4
+set tree_clock_layers met1-met4
+set placement_stages {floorplan pdn scan_swap global_place scan_stitch}
 
 # Timing ECO
 # The routed clock tree is balanced again on the extracted wires.
@@ -130,13 +140,13 @@ proc check_constrained {} {
 
 # Load a checkpoint
 proc load_checkpoint {stage} {
-  global results_dir platform_dir dont_use_cells signal_layers clock_layers
+  global results_dir platform_dir dont_use_cells signal_layers clock_layers tree_clock_layers placement_stages
   read_timing_views
   read_db $results_dir/$stage.odb
   read_constraints
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
-  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_routing_layers -signal $signal_layers -clock [expr {$stage in $placement_stages ? $clock_layers : $tree_clock_layers}]
 }
 
 # Save a checkpoint
