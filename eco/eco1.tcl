@@ -372,10 +372,18 @@ if {$status || ![regexp -line {^clock_arrivals: (\d+) sinks$} $arrival_log -> si
   error "clock arrivals of the start failed, see $arrival_dir/clock_arrivals.log"
 }
 
-# Read each clk sink's latest arrival
+# Read each clk sink's latest arrival and slew
 set clock_sinks {}
+set sink_slews {}
 set parsed 0
 foreach line [split $arrival_log \n] {
+  if {[string match "slew *" $line]} {
+    if {![regexp {^slew (\S+) ([0-9.]+)$} $line -> pin slew]} {
+      error "unparsed line in $arrival_dir/clock_arrivals.log: $line"
+    }
+    lappend sink_slews [list $pin $slew]
+    continue
+  }
   if {![string match "sink *" $line]} continue
   if {![regexp {^sink (\S+) (\S+) \S+ (-?[0-9.]+) -?[0-9.]+$} $line -> pin clock late]} {
     error "unparsed line in $arrival_dir/clock_arrivals.log: $line"
@@ -385,8 +393,8 @@ foreach line [split $arrival_log \n] {
   }
   incr parsed
 }
-if {![llength $clock_sinks] || $parsed != $sink_count} {
-  error "$arrival_dir/clock_arrivals.log gives [llength $clock_sinks] clk sinks in $parsed of $sink_count lines"
+if {![llength $clock_sinks] || $parsed != $sink_count || [llength $sink_slews] != $sink_count} {
+  error "$arrival_dir/clock_arrivals.log gives [llength $clock_sinks] clk sinks in $parsed of $sink_count lines and [llength $sink_slews] slews"
 }
 set clock_sinks [lsort -real -decreasing -index 1 $clock_sinks]
 
@@ -438,6 +446,33 @@ dict for {leaf count} $latest_leaves {
   puts [format "eco1: keeping off %s, %s, %d latest sinks, the latest at %.3f ns" $leaf \
     [expr {[gated [find_net $leaf]] ? "gated" : "ungated"}] $count [dict get $leaf_arrival $leaf]]
 }
+
+# Leaves near the clock pins' slew limit
+# New flip-flops keep off every leaf whose slowest sink is over 0.18 ns of
+# slew at ss on the start's extraction too. On a leaf near the limit, the
+# flip-flops of the flag and their wire took the slowest pin from 0.22 ns
+# to 0.25 ns at ss, and sign-off read 156 ps at tt against 150 ps.
+set slew_bound 0.18
+set leaf_slew {}
+foreach sink $sink_slews {
+  lassign $sink pin slew
+  set leaf [[sink_net $pin] getName]
+  if {![dict exists $leaf_slew $leaf] || $slew > [dict get $leaf_slew $leaf]} {
+    dict set leaf_slew $leaf $slew
+  }
+}
+set avoid_leaves $latest_leaves
+set slow_ungated 0
+dict for {leaf slew} $leaf_slew {
+  if {$slew > $slew_bound && ![dict exists $avoid_leaves $leaf]} {
+    dict set avoid_leaves $leaf 0
+    if {![gated [find_net $leaf]]} {
+      incr slow_ungated
+    }
+  }
+}
+puts [format "eco1: keeping off %d more leaves over %.2f ns of slew at ss, %d of them ungated" \
+  [expr {[dict size $avoid_leaves] - [dict size $latest_leaves]}] $slew_bound $slow_ungated]
 
 # Keep the core reset, scan enable or clock leaf of a neighbour
 # The clock tree's nets are kept dont_touch for the repairs, so the mark is
@@ -695,11 +730,11 @@ puts "eco1: $repeaters repeaters, [llength $added] cells added in all"
 
 # Clock and reset each new flip-flop
 # From the nearest register of its own unit on an ungated leaf, off the
-# latest branch.
+# latest branch and off the leaves near the slew limit.
 foreach entry $new_flops {
   lassign $entry flop unit
   lassign [$flop getLocation] x y
-  set leaf [clock_leaf $unit $latest_leaves $x $y]
+  set leaf [clock_leaf $unit $avoid_leaves $x $y]
   copy_pin $leaf $flop CLK
   set neighbour [core_reset_near $x $y]
   copy_pin $neighbour $flop RESET_B

@@ -66,7 +66,7 @@ if {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""} {
   estimate_parasitics -placement
 }
 
-# Print the latest and earliest rising arrival at each sink
+# Print the latest and earliest rising arrival at each sink, and its slew
 set bank_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $::env(BANK_MASTER)" *] -filter "name =~ clk*"]
 set count 0
 foreach pin [concat [all_registers -clock_pins] $bank_clocks] {
@@ -75,6 +75,7 @@ foreach pin [concat [all_registers -clock_pins] $bank_clocks] {
   set cell [get_property [get_property $pin instance] ref_name]
   puts [format "sink %s %s %s %.4f %.4f" [get_full_name $pin] [get_full_name [lindex $clocks 0]] $cell \
     [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  puts [format "slew %s %.4f" [get_full_name $pin] [get_property $pin slew_max_rise]]
   incr count
 }
 puts "clock_arrivals: $count sinks"
