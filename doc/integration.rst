@@ -158,9 +158,8 @@ These are release 1.0's figures (run r24); the latest sinks of release
 corner, matching the neighbours' trees. The smaller outline's latest sink
 at ss lies 5 ps inside it.
 
-Release 1.2's rebuilt tree, not signed off (see the README), gives these
-arrivals on the ECO layouts (run r29, commit 6b119f8), with the change from
-the figures above in brackets:
+Release 1.2's rebuilt tree gives these arrivals on the ECO layouts (run
+r30, commit 52e865e), with the change from the figures above in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -169,17 +168,21 @@ the figures above in brackets:
      - base: earliest, mean, latest (ns)
      - smaller: earliest, mean, latest (ns)
    * - ss_100C_1v60
-     - 2.124, 2.677, 2.919 (-0.282, -0.264, -0.341)
-     - 2.012, 2.742, 2.938 (-0.578, -0.377, -0.557)
+     - 2.135, 2.668, 2.840 (-0.271, -0.273, -0.420)
+     - 2.073, 2.729, 2.941 (-0.517, -0.390, -0.554)
    * - tt_025C_1v80
-     - 1.175, 1.468, 1.600 (-0.145, -0.167, -0.215)
-     - 1.121, 1.506, 1.641 (-0.303, -0.222, -0.328)
+     - 1.186, 1.468, 1.572 (-0.134, -0.167, -0.243)
+     - 1.151, 1.500, 1.606 (-0.273, -0.228, -0.363)
    * - ff_n40C_1v95
-     - 0.779, 0.963, 1.046 (-0.088, -0.123, -0.175)
-     - 0.737, 0.986, 1.073 (-0.190, -0.152, -0.242)
+     - 0.780, 0.965, 1.040 (-0.087, -0.121, -0.181)
+     - 0.758, 0.983, 1.058 (-0.169, -0.155, -0.257)
 
-The mean arrival, from which the port budgets count, comes 0.26 ns
-(base) and 0.38 ns (smaller) earlier at ss, so a top balanced to the
+Against r29's layouts of release 1.2 (commit 6b119f8), the base's latest
+sink at ss came 0.079 ns earlier and its mean 0.009 ns earlier; the
+smaller outline's mean moved by less than 0.015 ns at every corner.
+
+The mean arrival, from which the port budgets count, comes 0.27 ns
+(base) and 0.39 ns (smaller) earlier at ss than in releases 1.0 and 1.1, so a top balanced to the
 earlier releases must move its reference for release 1.2; the hand-off's views and
 constraints carry the figures of the layouts they were written from. The
 port budgets of the constraints count from the mean arrival at the

@@ -327,11 +327,14 @@ in the die's far corners.
    drives the rest, with the gate's enable and test enable. The free sinks
    are cut the same way into clusters of about 160 behind a branch buffer,
    which drives harder than a gate.
-3. Each cluster is cut by placement into leaves of about 18 sinks, each at
-   the centre of its sinks, and a leaf whose sinks span more than 250 um,
-   as along a strip beside a bank row, is cut again, however few its
-   sinks; a bank clock pin far from its nearest flip-flops can so get a
-   leaf of its own.
+3. Each cluster is cut by placement into leaves of about 18 sinks, and a
+   leaf whose sinks span more than 250 um, as along a strip beside a bank
+   row, is cut again, however few its sinks. The groups are then refined
+   toward their centres (each sink to the nearest group centre, no group
+   growing by more than a tenth), and each leaf stands at the centre of
+   its sinks. A bank's clock pin on the edge that faces the band joins
+   the band's clusters, the other one the outer strip's; a strip pin far
+   from its nearest flip-flops can still get a leaf of its own.
 4. The clusters are cut into zones of about 20, west to east along the
    band and by placement in the east end, with a zone wider than 500 um
    cut again. A node stands at the centre of its zone's clusters, held
@@ -404,7 +407,9 @@ before the build, with the 5% OCV of the constraints on top:
      - an arm of 1,000 to 2,000 um with its nodes, 220 to 400 fF
      - 0.47 to 0.70 ns, slew up to 0.6 ns
    * - arm wire
-     - met3 and met4 at double spacing
+     - met3 and met4 at double spacing (the router may use met1 to met4
+       for nets that drive clock cells, and keeps the long arms on the
+       upper layers)
      - 
      - about 0.05 ns to the far nodes
    * - node
