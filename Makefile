@@ -422,6 +422,11 @@ check-gate-clone-merge-faults: build/flow/base_eco1/final.odb
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 3
+# At most two sign-off runs go beside the own checks: with all four at once
+# on a 47 GB machine, the base's routing check lost a rule-check tile to
+# the memory limit in the release run r30 (each run holds about 5.5 GB,
+# and one tile of its rule check 8 GB).
+SIGNOFF_PARALLEL ?= 3
 SIGNOFF_VARIANTS = base b0 base_eco1 b0_eco1
 SIGNOFF_NAME_base = sts_fpv
 SIGNOFF_NAME_b0 = sts_fpv_b0
@@ -437,7 +442,7 @@ signoff:
 	$(MAKE) $(FLOW_NETLIST) $(BANK_VIEW) $(BANK_ABSTRACT)
 	$(MAKE) eco-synth
 	$(MAKE) -j 2 signoff-layout-base signoff-layout-b0
-	status=0; $(MAKE) -k -j 5 signoff-own-all $(addprefix signoff-run-,$(SIGNOFF_VARIANTS)) || status=1; \
+	status=0; $(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-own-all $(addprefix signoff-run-,$(SIGNOFF_VARIANTS)) || status=1; \
 	$(MAKE) handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check or sign-off run failed, see above"; fi; \
 	exit $$status
