@@ -87,7 +87,7 @@ set scan_port_buffer_master sky130_fd_sc_hd__buf_2
 # the cluster drivers' nets take met1 and met2 in part, the cheaper in
 # capacitance per micron (0.13 fF against 0.17 on met3 and met4 in r29's
 # extraction). Held to met3 and met4, the base's global routes of gates,
-# clones and branch buffers held 1.1 pF more wire.
+# clones and branch buffers held 1.1 pF more wire (run r30).
 set signal_layers met1-met4
 set clock_layers met3-met4
 set tree_clock_layers met1-met4
