@@ -300,7 +300,7 @@ registers with the wrong enable, which sign-off's equivalence check proves
 different. A clone whose test enable is tied low stops its registers during
 scan shift. Sign-off proves equivalence with ``scan_en`` and ``test_mode``
 low and traces no chain, so only the project's scan shift check sees that
-fault. Both were caught in the release run r29, on both ECO
+fault. Both were caught in the release runs r29 and r30, on both ECO
 configurations. The project's own equivalence runs merge the clones into
 their gates for the checker, and that merge refuses both faults as well
 (``make check-gate-clone-merge-faults``). No fault stands for L2-1, L2-2 and L2-4, which are properties of the

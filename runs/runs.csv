@@ -89,3 +89,7 @@ r29_release_1_2,C2+eco1,base,2544 x 1272,signoff,0.333,0.000,,0.099,,0,,,trial 2
 r29_release_1_2,C2+eco1,b0,2544 x 1174,signoff,0.172,0.000,,0.101,,0,,,trial 28: clock pin slew 152.2 ps at tt on 23 pins; 2.938 / 0.716 ns; clock power 13.738 mW; led to trial 29
 r29_release_1_2,C2+eco1,base,2544 x 1272,signoff,0.337,0.000,,0.099,,0,622392,,trial 29 (routed balance on extracted wires; leaves over the slew bound made larger): release 1.2 layouts; 2.919 / 0.571 ns; clock power 13.258 mW; power 115.51 mW
 r29_release_1_2,C2+eco1,b0,2544 x 1174,signoff,0.229,0.000,,0.101,,0,623587,,trial 29: release 1.2 layouts; 2.938 / 0.715 ns; clock power 13.907 mW; power 117.29 mW
+r30_clock_power,C2+eco1,base,2544 x 1272,signoff,,,,,,,,,trial 32 (band-facing bank clock pins on band leaves; nets that drive clock cells on met1 to met4 from the tree stage): clock power 12.959 mW; clock pin slew 155.6 ps at tt on 59 pins of three leaves that the flag ECO loaded; led to trial 33
+r30_clock_power,C2+eco1,b0,2544 x 1174,signoff,,,,,,,,,trial 32: clock power 13.804 mW; clock check passed (138.9 ps)
+r30_clock_power,C2+eco1,base,2544 x 1272,signoff,0.731,0.000,,0.101,,0,635518,,trial 33 (32 with leaf groups refined toward their centres; the flag ECO off leaves over 0.18 ns at ss): release 1.2 layouts; 2.840 / 0.480 ns; clock power 12.765 mW; power 115.35 mW
+r30_clock_power,C2+eco1,b0,2544 x 1174,signoff,0.332,0.000,,0.101,,0,642165,,trial 33: release 1.2 layouts; 2.941 / 0.649 ns; clock power 13.333 mW; power 117.40 mW

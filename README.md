@@ -11,16 +11,17 @@ stepping's shorter outline from the same frozen netlist.
 
 ![Routed base outline, 2,544 x 1,272 um](doc/images/layout.png)
 
-**Release 1.2** (**not signed off**) rebuilds the clock tree of both
-outlines from the same frozen netlist and placement and carries the release
-1.1 flag ECO onto the new databases; see [Release 1.2](#release-12). Its
-clean-clone release run (r29) gave `SIGNOFF PASS` on both outlines without
-the flag, but both ECO configurations fail their clock power goals, which
-stay open. The head's `make` and `make signoff` build release 1.2.
-**Release 1.1** (commit 4554848) stays the signed-off release: it adds the
-CIR saturation flag (result bit 55) and ID version 0x02 as an ECO on both
-routed release 1.0 databases; see [Release 1.1](#release-11) and
-[Rebuilding a release](#rebuilding-a-release).
+**Release 1.2** (**signed off**, commit 28798b2) rebuilds the clock tree of
+both outlines from the same frozen netlist and placement and carries the
+release 1.1 flag ECO onto the new databases; see [Release 1.2](#release-12).
+Its clean-clone release run (r30) gave `SIGNOFF PASS` with the release bars
+on both ECO configurations, the release 1.2 layouts, with their clock power
+goals met, and on the smaller outline without the flag; the base without
+the flag lost one routing-check tile to the machine's memory limit there
+and passed in a rerun of its sign-off in the same clone. The head's `make` and `make signoff` build release 1.2.
+**Release 1.1** (commit 4554848) adds the CIR saturation flag (result bit
+55) and ID version 0x02 as an ECO on both routed release 1.0 databases; see
+[Release 1.1](#release-11) and [Rebuilding a release](#rebuilding-a-release).
 
 Both outlines are **signed off** and released as **release 1.0** (commit
 7538df2): a clean-clone `make signoff` with the sign-off command's release
@@ -48,99 +49,104 @@ ones. Release 1.2 builds the tree with the project's own script
 root above the pin for each arm, a node for each zone, a clone of the
 clock gate for each cluster of about 100 flip-flops (or a branch buffer for
 the free ones) and a leaf for about 18 sinks, cut again wherever its sinks
-spread over 250 um; early branches are slowed by smaller cells, and the
-timing ECO stage balances again on the extracted wires and makes larger
-every leaf that routing left over the slew bound. The clones are a layout
-change of the frozen netlist, which equivalence proves. `pclk` keeps a
-tree of its own. The repairs after the tree rebuild no logic, so the flag
-ECO (`eco/eco1.tcl`) finds its tapped nets on the new databases; it picks
-its clock leaves from the new tree's arrivals. The project's clock tree
-check fails on any cell other than a clock buffer, inverter or gate on the
-tree, and reads open items from `signoff/pending`.
+spread over 250 um and refined toward the groups' centres; a bank's clock
+pin on the edge that faces the middle band hangs on the band's leaves.
+Early branches are slowed by smaller cells, and the timing ECO stage
+balances again on the extracted wires and makes larger every leaf that
+routing left over the slew bound. From the tree stage on, nets that drive
+clock cells may take every signal layer (the router keeps the long arms on
+met3 and met4). The clones are a layout change of the frozen netlist,
+which equivalence proves. `pclk` keeps a tree of its own. The repairs
+after the tree rebuild no logic, so the flag ECO (`eco/eco1.tcl`) finds its
+tapped nets on the new databases; it picks its clock leaves from the new
+tree's arrivals and keeps off the latest leaves and those near the slew
+limit. The project's clock tree check fails on any cell other than a clock
+buffer, inverter or gate on the tree, and reads open items from
+`signoff/pending`.
 
-One clean-clone `make signoff SIGNOFF_ARGS=--release SIGNOFF_RUN=r29
-FLOW_THREADS=7` at commit 3e0008b (run r29, 6,949 s on 15 cores) rebuilt
+One clean-clone `make signoff SIGNOFF_ARGS=--release SIGNOFF_RUN=r30
+FLOW_THREADS=7` at commit 28798b2 (run r30, 7,517 s on 15 cores) rebuilt
 all four layouts with the DEF checksums of the development build and gave,
-with the release bars, `SIGNOFF PASS` on both outlines without the flag
-(the base's 13 review faults caught) and `SIGNOFF FAIL` on both ECO
-configurations, where the clock power goal is the one item that failed:
-their 30 other checks passed, the five ECO faults caught among them (both
-clone faults: the swapped enable by sign-off's equivalence, the tied test
-enable by the project's scan shift check). The run's own checks stopped
-at their first equivalence of a final netlist, which was inconclusive on
-the gate clones; after the fix (the clones are merged into their gates for
-the checker, commits 19d14b7 and db850fb), `make signoff-own-all` on the same layouts
-passed every own check in 539 s. The `lock` check was not applicable in
-the clone, which had no copy of the specification beside it; `signoff
-lock` passes in the working tree.
+with the release bars, `SIGNOFF PASS` on both ECO configurations (32
+checks each, the clock power goals and the five ECO faults among them) and
+on the smaller outline without the flag. The base without the flag failed
+on one item: the machine's memory limit killed one tile of its routing
+check's rule check while all four sign-off runs and the own checks shared
+47 GB; its 30 other checks passed, its 13 review faults caught among them.
+`make signoff-run-base SIGNOFF_ARGS=--release` in the same clone, on
+the same layouts, then gave `SIGNOFF PASS` on the base too (31 passed,
+4,148 s). Every own check of the run passed (clock tree,
+routed floorplan and pin plans, equivalence of the four final netlists,
+scan shift, four-state reset, and the planted faults of each), the lock
+check passed, and the hand-off was packed with PASS manifests for both ECO
+layouts. `make signoff` now runs at most two sign-off runs beside the own
+checks.
 
-Figures of the ECO layouts (run r29 at commit 3e0008b, whose layouts have
+Figures of the ECO layouts (run r30 at commit 28798b2, whose layouts have
 the DEF checksums of the development build of the same flow; the
 project's clock tree check, and sign-off's own figures), with release
 1.1's beside them (run r27, commit 4554848):
 
 | target | limit | base 1.1 | base 1.2 | smaller 1.1 | smaller 1.2 | state |
 |---|---|---|---|---|---|---|
-| latest clock sink at ss (max RC, 5% OCV) | 3.0 ns | 3.261 ns | 2.919 ns | 3.497 ns | 2.938 ns | met |
-| skew at ss | 0.5 ns | 0.831 ns | 0.571 ns | 0.992 ns | 0.715 ns | missed, listed |
-| insertion at tt and ff | 3.5 ns | | 1.600, 1.046 ns | | 1.641, 1.073 ns | met |
-| clock power (workload, tt) | 12.80 / 13.61 mW | 17.07 mW | 13.258 mW | 18.15 mW | 13.907 mW | missed, listed |
-| power (workload, tt) | release 1.1's | 119.45 mW | 115.51 mW | 121.27 mW | 117.29 mW | met |
-| setup slack, func at ss | >= 0 | +0.600 ns | +0.337 ns | +0.515 ns | +0.229 ns | met |
-| hold slack at ff | >= 0 | +0.096 ns | +0.099 ns | +0.102 ns | +0.101 ns | met |
-| clock pin slew at tt | 150 ps | | 148.1 ps | | 148.7 ps | met |
+| latest clock sink at ss (max RC, 5% OCV) | 3.0 ns | 3.261 ns | 2.840 ns | 3.497 ns | 2.941 ns | met |
+| skew at ss | 0.5 ns | 0.831 ns | 0.480 ns | 0.992 ns | 0.649 ns | met in the base; missed in the smaller outline, listed |
+| insertion at tt and ff | 3.5 ns | | 1.572, 1.040 ns | | 1.606, 1.058 ns | met |
+| clock power (workload, tt) | 12.80 / 13.61 mW | 17.07 mW | 12.765 mW | 18.15 mW | 13.333 mW | met |
+| power (workload, tt) | release 1.1's | 119.45 mW | 115.35 mW | 121.27 mW | 117.40 mW | met |
+| setup slack, func at ss | >= 0 | +0.600 ns | +0.731 ns | +0.515 ns | +0.332 ns | met |
+| hold slack at ff | >= 0 | +0.096 ns | +0.101 ns | +0.102 ns | +0.101 ns | met |
+| clock pin slew at tt | 150 ps | | 146.1 ps | | 142.2 ps | met |
 | electrical (slew, load, fanout) | clean | clean | clean | clean | clean | met |
 | structure of the tree | clock buffers, inverters and gates only | | met | | met | met |
-| flag ECO: cells added, nets rerouted, start cells moved | 200, 400, 0 | | 77, 253, 0 | | 81, 358, 0 | met |
-| SIGNOFF PASS with the release bars | every configuration | PASS (r27) | PASS without the flag, FAIL with it (clock power) | PASS (r27) | PASS without the flag, FAIL with it (clock power) | open |
+| flag ECO: cells added, nets rerouted, start cells moved | 200, 400, 0 | | 79, 260, 0 | | 79, 376, 0 | met |
+| SIGNOFF PASS with the release bars | every configuration | PASS (r27) | PASS with the flag; PASS without it on a rerun (memory limit in the first) | PASS (r27) | PASS with and without the flag | met |
 
 Release 1.1's clock power figures are the ones the goals were set from
-(a quarter below them). The routed DEF checksums of the r29 layouts are
-in the record `runs/r29_release_1_2.rst`, with the trials since r28 and
-the clock power by level. The clock tree pictures of the ECO layouts,
+(a quarter below them): release 1.2 is 25.2% (base) and 26.5% (smaller)
+below them, with 0.035 mW and 0.28 mW of margin. The routed DEF checksums
+of the r30 layouts are in the record `runs/r30_clock_power.rst`, with the
+trials since r29; r28 and r29 hold the earlier ones. The clock tree
+pictures of the ECO layouts,
 [doc/images/clock-tree-base.png](doc/images/clock-tree-base.png) and
 [doc/images/clock-tree-b0.png](doc/images/clock-tree-b0.png), draw the
 roots, nodes, gate clones, branch buffers and leaves over the die, and
 [doc/images/layout-r12-base.png](doc/images/layout-r12-base.png) and
 [doc/images/layout-r12-b0.png](doc/images/layout-r12-b0.png) show the
 routed ECO layouts. Excerpts of the release run are in
-`runs/signoff/r29_*.txt`.
+`runs/signoff/r30_*.txt`.
 
-Closed in release 1.2, each by run r29 at commit 3e0008b: the tree
-rebuilt from the frozen netlist with gate clones and four stages to every
-sink; the latest sink at ss under 3.0 ns and every corner under 3.5 ns
-(clock tree check); sign-off's clock slew, electrical, timing, DRC, LVS,
-antenna, IR, equivalence, gate simulation, crossings and record checks on
-all four layouts; total power under release 1.1's; the flag ECO carried
-onto the new databases within its goals (no start cell moved, 77 and 81
-cells, 253 and 358 nets), with its leaves from the new tree's arrivals;
-the two clone faults caught; `SIGNOFF PASS` with the release bars on both
-outlines without the flag; the own checks on all four layouts (after the
-clone merge, in a separate run on the same layouts); review rows L2-1 to
-L2-4, the stage budget in the plan and the insertion figures in the
-integration notes.
+Closed in release 1.2, by run r30 at commit 28798b2: the tree rebuilt
+from the frozen netlist with gate clones and four stages to every sink;
+the latest sink at ss under 3.0 ns and every corner under 3.5 ns, and the
+base's skew at ss under 0.5 ns (clock tree check); both clock power goals,
+a quarter and more below release 1.1's; total power under release 1.1's;
+sign-off's clock slew, electrical, timing, DRC, LVS, antenna, IR,
+equivalence, gate simulation, crossings, lock and record checks on the
+ECO layouts and the smaller outline's; the flag ECO carried onto the new
+databases within its goals, with its leaves from the new tree's arrivals;
+the five ECO faults, the two clone faults among them, caught on both ECO
+configurations; `SIGNOFF PASS` with the release bars on both ECO
+configurations in one clean-clone `make signoff`; every own check on all
+four layouts in the same run; review rows L2-1 to L2-4, the stage budget
+in the plan and the insertion figures in the integration notes.
 
-What stays open in release 1.2 (each in `signoff/pending` with its figure
-and cause, and in the records of r28 and r29):
+What stays open in release 1.2 (the skew in `signoff/pending` with its
+figure and cause; each item in the records of r28 to r30):
 
-- Clock power is 22.3% (base) and 23.4% (smaller) below release 1.1's
-  against 25%. The leaves take 9.0 and 9.1 mW of 13.3 and 13.9 mW, most of
-  it the flip-flops' clock pins and the leaves' own wire. The best routed
-  trial (12.862 mW, r28 trial 19) failed sign-off's clock slew at tt;
-  cutting the leaves that spread and sizing up the leaves that routing
-  left slow cost 0.33 and 0.20 mW over r28. Leaves of 20 sinks, split
-  leaves and wider spacing above the leaves were tried in r28 and saved
-  nothing or made the latest sink later.
-- Skew at ss is 0.571 ns (base) and 0.715 ns (smaller) against 0.5 ns.
-  The nodes' outputs arrive 0.35 and 0.45 ns apart, since each arm is one
-  stage from the pin to nodes 250 to 2,000 um away. In the smaller
-  outline a bank clock pin far from its nearest flip-flops now has a leaf
-  of its own and comes 0.7 ns before the latest sink.
-- No clean-clone release run has passed every own check of release 1.2
-  in one go: r29 stopped at the clones' equivalence, which was fixed after
-  it and passed on the same layouts in a separate run. The hand-off that
-  r29 packed carries the failing ECO verdicts in its manifests.
-- The lock check of the release run was not applicable (see above).
+- Skew at ss in the smaller outline is 0.649 ns against 0.5 ns, on both of
+  its layouts (0.715 ns in r29). Each arm is one stage from the pin to
+  nodes 250 to 2,000 um away, and with the smaller outline's eight arms
+  the tree stage estimated the nodes' outputs 0.48 ns apart, so the
+  earliest sinks lead the latest by more than smaller cells take up. The
+  base meets 0.5 ns (0.480 ns with the flag, 0.470 ns without).
+- The clock power margins are small, 0.035 mW in the base: a later change
+  to the tree or to the flag ECO's choice of leaves can cost the goal.
+- In the release run the base without the flag failed its routing check
+  on the machine's memory limit, not on the layout; it passed in a rerun
+  of that configuration's sign-off in the same clone, so no single run of
+  `make signoff` has yet given all four verdicts PASS. `make signoff` now
+  runs at most two sign-off runs beside the own checks.
 
 ## Rebuilding a release
 
@@ -158,13 +164,15 @@ smaller `0878134d6937fffdfa10f8f6a9de585b`, base ECO
 `e6601133868e44cbe359e92eac41b250`, smaller ECO
 `cdc3b81d109fa05c7593534f869532d0`).
 
-Release 1.2 is built at the head by `make signoff SIGNOFF_ARGS=--release
-SIGNOFF_RUN=NAME FLOW_THREADS=7`; run r29 (commit 3e0008b) gave routed
-DEFs with these checksums, the same as the development build of the same
-flow on 7 threads: base `2992eb2040cbfe6ff202351437d9066a`, smaller
-`59b72417967d213789f2ac1610d6187e`, base ECO
-`4103963ce90383d2ab65af9b9f0516fe`, smaller ECO
-`6dcf7299468bf709bd92a90d5c911a77`. Later commits change no layout.
+Release 1.2 is commit 28798b2, and the head builds it too, by `make
+signoff SIGNOFF_ARGS=--release SIGNOFF_RUN=NAME FLOW_THREADS=7`; run r30
+gave routed DEFs with these checksums, the same as the development build
+of the same flow on 7 threads: base `c6dc5a6909d9cca5534ee8b5f80f7796`,
+smaller `6f02a45e78ef96664af0c1e76162fd90`, base ECO
+`ee47b3b40a08617d96315cfd8fbd02ed`, smaller ECO
+`412b0dc8787da8516e38c46805b54373`. The later commits change comments,
+records and the sign-off step's parallelism; a development build of all
+four layouts at commit 5025d18 gave the same four checksums.
 
 ## Targets and results of release 1.0
 
