@@ -449,9 +449,9 @@ dict for {leaf count} $latest_leaves {
 
 # Leaves near the clock pins' slew limit
 # New flip-flops keep off every leaf whose slowest sink is over 0.18 ns of
-# slew at ss on the start's extraction too. On a leaf near the limit, the
-# flip-flops of the flag and their wire took the slowest pin from 0.22 ns
-# to 0.25 ns at ss, and sign-off read 156 ps at tt against 150 ps.
+# slew at ss on the start's extraction too. In run r30's trial 32, three
+# leaves of 19 and 20 sinks that the flag's flip-flops had joined read up
+# to 0.25 ns at ss, and sign-off 156 ps at tt against 150 ps.
 set slew_bound 0.18
 set leaf_slew {}
 foreach sink $sink_slews {
