@@ -332,7 +332,9 @@ in the die's far corners.
    row, is cut again, however few its sinks. The groups are then refined
    toward their centres (each sink to the nearest group centre, no group
    growing by more than a tenth), and each leaf stands at the centre of
-   its sinks. A bank's clock pin on the edge that faces the band joins
+   its sinks. The refinement does not hold a group to the 250 um span: in
+   r30 one leaf of the base and three of the smaller outline span 252 to
+   299 um. A bank's clock pin on the edge that faces the band joins
    the band's clusters, the other one the outer strip's; a strip pin far
    from its nearest flip-flops can still get a leaf of its own.
 4. The clusters are cut into zones of about 20, west to east along the

@@ -88,8 +88,8 @@ Trial 32 was routed and measured: clock power 12.959 mW (base ECO) and
 13.804 mW (smaller ECO); but sign-off's clock check failed on the base ECO
 layout, 59 clock pins up to 155.6 ps at tt against 150 ps, on three leaves
 of 19 and 20 sinks to which the flag ECO had added flip-flops: their
-slowest pins went from about 0.22 to 0.25 ns at ss. Trial 33 keeps the
-flag's flip-flops off such leaves.
+slowest pins read up to 0.25 ns at ss (their slews before the ECO were not
+taken). Trial 33 keeps the flag's flip-flops off leaves over 0.18 ns.
 
 The extraction of r29's routed base layout gives 0.133 fF/um on met1,
 0.129 on met2, 0.166 on met3 and 0.175 on met4 for the tree's nets (a fit
@@ -312,3 +312,10 @@ Open
   to the tree or to the flag ECO's leaves can cost the goal.
 - The base's release-run sign-off lost a tile to the memory limit; its
   pass comes from a rerun in the same clone (above).
+- The leaf refinement moves sinks after the 250 um span cut and does not
+  hold groups to that span: on the ECO layouts one leaf of the base spans
+  260 um (7 flip-flops) and three of the smaller outline 252 to 299 um
+  (counted over flip-flop placements after this record). Sign-off's clock
+  pin slew still passes (146.1 and 142.2 ps against 150 ps), but the cut's
+  rule no longer holds for every leaf; a refinement that keeps each group
+  within the span is the fix, for a later release run.

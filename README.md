@@ -142,6 +142,10 @@ figure and cause; each item in the records of r28 to r30):
   base meets 0.5 ns (0.480 ns with the flag, 0.470 ns without).
 - The clock power margins are small, 0.035 mW in the base: a later change
   to the tree or to the flag ECO's choice of leaves can cost the goal.
+- The leaf refinement does not keep each leaf within the 250 um span cut:
+  one leaf of the base and three of the smaller outline span 252 to
+  299 um. Sign-off's clock pin slew passes on them (146.1 and 142.2 ps at
+  worst against 150 ps).
 - In the release run the base without the flag failed its routing check
   on the machine's memory limit, not on the layout; it passed in a rerun
   of that configuration's sign-off in the same clone, so no single run of
