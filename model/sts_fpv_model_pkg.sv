@@ -26,6 +26,7 @@ package sts_fpv_model_pkg;
   localparam int FIELD_DROPPED = 52;
   localparam int FIELD_RESYNC = 53;
   localparam int FIELD_RESET = 54;
+  localparam int FIELD_SATURATED = 55;
 
   function automatic int magnitude(int i, int q);
     int a;
@@ -141,8 +142,17 @@ package sts_fpv_model_pkg;
     int cir_q[SUBSETS][TAPS];
     logic [7:0] received;
 
+    // A later group's add clipped an I or Q total (release 1.1): the count of clipped totals
+    // and the first group that clipped one.
+    bit saturated;
+    int clips;
+    int first_clip;
+
     function new();
       received = '0;
+      saturated = 1'b0;
+      clips = 0;
+      first_clip = -1;
     endfunction
 
     // Copy received subsets
@@ -163,6 +173,7 @@ package sts_fpv_model_pkg;
 
   class fpv_outcome;
     int status;
+    bit saturated;
     int peak_tap;
     int peak_mag;
     int fp_tap;
@@ -185,6 +196,7 @@ package sts_fpv_model_pkg;
       value[45:39] = 7'(peak_tap);
       value[49:46] = 4'(rejected);
       value[51:50] = 2'(status);
+      value[FIELD_SATURATED] = saturated;
       return value;
     endfunction
   endclass
@@ -222,18 +234,29 @@ package sts_fpv_model_pkg;
         end
       end
 
-      // load first, then add saturated
+      // load first, then add saturated; a clipped add sets the packet's flag
       for (int k = 0; k < TAPS; k++) begin
         if (!cir.received[subset]) begin
           cir.cir_i[subset][k] = sum_i[k];
           cir.cir_q[subset][k] = sum_q[k];
         end else begin
-          cir.cir_i[subset][k] = saturate_cir(cir.cir_i[subset][k] + sum_i[k]);
-          cir.cir_q[subset][k] = saturate_cir(cir.cir_q[subset][k] + sum_q[k]);
+          int total_i;
+          int total_q;
+          total_i = cir.cir_i[subset][k] + sum_i[k];
+          total_q = cir.cir_q[subset][k] + sum_q[k];
+          if (saturate_cir(total_i) != total_i)
+            cir.clips++;
+          if (saturate_cir(total_q) != total_q)
+            cir.clips++;
+          if (cir.clips > 0 && cir.first_clip < 0)
+            cir.first_clip = g;
+          cir.cir_i[subset][k] = saturate_cir(total_i);
+          cir.cir_q[subset][k] = saturate_cir(total_q);
         end
       end
       cir.received[subset] = 1'b1;
     end
+    cir.saturated = cir.clips > 0;
     return cir;
   endfunction
 
@@ -241,6 +264,7 @@ package sts_fpv_model_pkg;
   function automatic fpv_outcome search(fpv_cir cir, fpv_config settings);
     fpv_outcome result;
     result = new();
+    result.saturated = cir.saturated;
     result.floor_comb = 0;
     foreach (result.floor_sub[s])
       result.floor_sub[s] = 0;
@@ -316,7 +340,7 @@ package sts_fpv_model_pkg;
     return result;
   endfunction
 
-  // Build an error result
+  // Build an error result: every measured field, SATURATED included, is zero
   function automatic logic [63:0] error_word(int status);
     logic [63:0] value;
     value = '0;
