@@ -190,15 +190,18 @@ use. The secure element must follow two rules:
 - A packet's first header is offered no earlier than the cycle of the
   packet's start beat on the sample port.
 - Every byte of group g is offered by the cycle of the beat that carries
-  pulse 32g (the group's first pulse). The block takes it at once while it
-  has room.
+  pulse 32g (the group's first pulse), or for group 0 by four cycles after
+  it. The block takes it at once while it has room.
 
 Bytes taken while no packet is pending are discarded. A packet is pending
-from its start beat until its last group has been read from the queue.
+from its start beat until its last group has been read from the queue or
+it has ended with FRAMING or UNDERRUN.
 When a packet starts, the bytes still queued that belong to no earlier
 pending packet are discarded, and then any byte up to the packet's first
 header (``sts_head`` high, FIRST set) is discarded. Each discarded byte sets
-RESYNC in the next result.
+RESYNC in the next result. The byte that breaks the framing is discarded
+too. Bytes that a packet took but had not used when it ended with UNDERRUN
+may or may not set RESYNC.
 
 Framing and underrun
 ~~~~~~~~~~~~~~~~~~~~
@@ -213,9 +216,11 @@ the next packet starts.
 A packet ends with status UNDERRUN when a group's bytes are not all taken by
 ``ceil((TAPS+4)/6) - 1`` cycles (21 at 128 taps) after the beat that carries
 the group's first pulse, or when the next packet starts on or before the
-beat of its last pulse. Bytes taken by the cycle of that beat are always in
-time while no earlier packet is pending. Between the two deadlines the
-outcome is free: the packet ends normally or with UNDERRUN.
+beat of its last pulse. Bytes taken by the cycle of that beat, or for group
+0 by four cycles after it, are always in time while no earlier packet is
+pending. Between the two deadlines the outcome is free: the packet ends
+normally or with UNDERRUN. A packet that breaks the framing and is also
+ended by the next start may end with either status.
 
 A packet that ends with FRAMING or UNDERRUN still holds a CIR set until its
 result, which carries the status and zero in every measured field, has
@@ -323,10 +328,11 @@ Result
      - 0 FIRST_PATH, 1 PEAK_ONLY, 2 FRAMING, 3 UNDERRUN
    * - 52
      - DROPPED
-     - a packet was dropped since the previous result
+     - a packet was dropped since the previous result entered the queue
    * - 53
      - RESYNC
-     - an STS byte was discarded since the previous result
+     - an STS byte was discarded since the previous result entered the
+       queue
    * - 54
      - RESET
      - the first result since a core reset
@@ -384,8 +390,9 @@ Bits not listed read as zero and ignore writes.
    * - 0x008
      - COUNTS
      - RO
-     - 7:0 DROPPED, 15:8 STS_ERRORS (FRAMING and UNDERRUN), both saturating
-       at 255; 23:16 NEXT_PACKET, the number that the next start will take
+     - 7:0 DROPPED, 15:8 STS_ERRORS (FRAMING and UNDERRUN, of dropped packets
+       too), both saturating at 255; 23:16 NEXT_PACKET, the number that the
+       next start will take
    * - 0x010
      - SET0
      - RO
@@ -404,10 +411,13 @@ Bits not listed read as zero and ignore writes.
 Every counter and every field of SETn is zero after a core reset. At the
 start of an accepted packet its set's PACKET takes the packet number,
 RECEIVED and COMPLETE clear and FILLING sets, all before the set's first
-write. RECEIVED gains a subset's bit when its first group is written.
-COMPLETE and SEARCHING set when the packet ends normally, and SEARCHING
-clears when the result enters the queue. A packet that ends with FRAMING or
-UNDERRUN leaves COMPLETE clear.
+write. COUNTS and SETn show a start within 24 cycles after its start beat.
+RECEIVED gains a subset's bit when its first group is written. COMPLETE and
+SEARCHING set when the packet ends normally, and SEARCHING clears when the
+result enters the queue. FILLING clears once the packet has ended and its
+groups are written, in the cycle in which COMPLETE and SEARCHING set after a
+normal end. A packet that ends with FRAMING or UNDERRUN leaves COMPLETE
+clear.
 
 CIR readback
 ~~~~~~~~~~~~
@@ -427,10 +437,11 @@ Errors and ordering
 ~~~~~~~~~~~~~~~~~~~
 
 ``apb_prdata`` is zero on writes and on every transfer that ends with
-``apb_pslverr`` high. Reads of an unmapped address return zero with
-``apb_pslverr`` high. Writes
-to an unmapped address, a read-only register or the CIR window change
-nothing and end with ``apb_pslverr`` high.
+``apb_pslverr`` high, except a read whose core reset begins in its last 4
+``pclk`` cycles, which may return the value read. Reads of an unmapped
+address return zero with ``apb_pslverr`` high. Writes to an unmapped
+address, a read-only register or the CIR window change nothing and end with
+``apb_pslverr`` high.
 
 THRESH and ENVn are read by the search while it runs. A write that reaches
 the core during a search may act on that packet in any mix of old and new
@@ -447,7 +458,8 @@ takes several cycles of both clocks with ``apb_pready`` low.
 
 Each reset is asserted asynchronously and released through a two-flip-flop
 synchronizer of its own clock, so the logic leaves reset on the second
-rising edge of its clock after the reset input rises.
+rising edge of its clock after the reset input rises and acts on its inputs
+from the third.
 
 Core reset
 ~~~~~~~~~~
