@@ -51,7 +51,9 @@
       "+test=search +seed=7",
       "+test=backpressure +seed=8",
       "+test=stream +seed=9",
-      "+test=readback +seed=10"
+      "+test=readback +seed=10",
+      "+test=saturation +seed=11",
+      "+test=backtoback +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

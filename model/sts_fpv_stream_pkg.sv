@@ -665,34 +665,65 @@ package sts_fpv_stream_pkg;
         check_latency(index);
     endfunction
 
-    // Only a result that met an idle port and a free search side counts toward the figure.
+    // Find the earliest entry cycle the port allows
+    // A result that enters an empty queue shows on res_valid one cycle later. One that enters
+    // behind a held head shows only when that head is taken, so its entry lies anywhere from
+    // the previous result's showing to the cycle before its own.
+    function longint seen_entry(int index);
+      fpv_entry entry;
+      longint earliest;
+      entry = entries[index];
+      earliest = entry.idle_bound + 1;
+      if (index >= 1 && entries[index - 1].shown != NEVER)
+        earliest = larger(earliest, entries[index - 1].shown);
+      return smaller(earliest, entry.shown - 1);
+    endfunction
+
+    // Count full-queue cycles up to an entry
+    // The queue is full from the cycle after a result enters behind a held head until that head
+    // is taken. Each such spell is counted at its longest, from the earliest entry the port allows.
+    function longint full_cycles(int index, longint entry_cycle);
+      longint after;
+      longint full;
+      after = entries[index].packet.last_beat;
+      full = 0;
+      for (int k = 1; k < index; k++) begin
+        longint first;
+        longint last;
+        if (entries[k].shown == NEVER)
+          continue;
+        first = larger(seen_entry(k) + 1, after + 1);
+        last = smaller(entries[k].shown - 1, entry_cycle);
+        if (last >= first)
+          full += last - first + 1;
+      end
+      return full;
+    endfunction
+
+    // Measure a result's latency to res_valid, less full-queue cycles
+    function longint entry_latency(int index, output longint full);
+      longint entry_cycle;
+      entry_cycle = seen_entry(index);
+      full = full_cycles(index, entry_cycle);
+      return larger(entry_cycle + 1 - entries[index].packet.last_beat - full, 0);
+    endfunction
+
+    // Every normal result counts, from its last pulse beat to res_valid less the cycles in which
+    // two results waited in the queue. res_valid follows the entry by one cycle, so the limit
+    // on entry allows one more. An entry that the port cannot place exactly counts at its
+    // earliest, so a failure means the result was certainly late.
     function void check_latency(int index);
       fpv_entry entry;
       longint latency;
-      longint bound;
-      bit clear_path;
+      longint full;
       entry = entries[index];
-      latency = entry.shown - entry.packet.last_beat;
-      clear_path = entry.idle_bound == entry.shown - 2;
-      if (index >= 1 && entries[index - 1].shown > entry.packet.last_beat)
-        clear_path = 1'b0;
-      if (index >= 2 && entries[index - 2].taken > entry.packet.last_beat)
-        clear_path = 1'b0;
-      if (clear_path) begin
-        latency_count++;
-        if (latency > latency_worst)
-          latency_worst = int'(latency);
-        if (latency > LATENCY_LIMIT + 1)
-          fail($sformatf("packet %0d result came %0d cycles after its last pulse",
-                         entry.packet.number, latency));
-      end else begin
-        bound = enter_latest(index);
-        if (index >= 1 && entries[index - 1].taken != NEVER)
-          bound = larger(bound, entries[index - 1].taken + 1);
-        if (entry.shown > bound + 1)
-          fail($sformatf("packet %0d result came %0d cycles after its last pulse, behind a busy queue",
-                         entry.packet.number, latency));
-      end
+      latency = entry_latency(index, full);
+      latency_count++;
+      if (latency > latency_worst)
+        latency_worst = int'(latency);
+      if (latency > LATENCY_LIMIT + 1)
+        fail($sformatf("packet %0d result came %0d cycles after its last pulse, %0d allowed (%0d full-queue cycles not counted)",
+                       entry.packet.number, latency, LATENCY_LIMIT + 1, full));
     endfunction
 
     // Settle after traffic stops
