@@ -4,7 +4,6 @@ all: place-both
 
 include tools/tools.mk
 include tb/bench.mk
-include eco/eco.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -196,26 +195,15 @@ doc/images/layout.png: build/flow/base/final.odb flow/image.tcl
 	$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > build/flow/base/layout_image.log 2>&1
 	@echo "flow: wrote $@"
 
-# Pictures of release 1.2's routed ECO layouts
-.PHONY: layout-images-r12
-
-layout-images-r12: doc/images/layout-r12-base.png doc/images/layout-r12-b0.png
-
-doc/images/layout-r12-%.png: build/flow/%_eco1/final.odb flow/image.tcl
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF_FILE=build/flow/$*_eco1/final.def IMAGE_FILE=$@ \
-	$(OPENROAD) -no_init -no_splash -exit flow/image.tcl > build/flow/$*_eco1/layout_image.log 2>&1
-	@echo "flow: wrote $@"
-
 # Pictures of the clock trees
 .PHONY: clock-tree-images
 
 clock-tree-images: doc/images/clock-tree-base.png doc/images/clock-tree-b0.png
 
-doc/images/clock-tree-%.png: build/flow/%_eco1/final.odb scripts/clock_tree_image.py
+doc/images/clock-tree-%.png: build/flow/%/final.odb scripts/clock_tree_image.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/clock_tree_image.py build/flow/$*_eco1/final.def \
-	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) --name $*_eco1 --output $@
+	$(PYTHON_EXE) scripts/clock_tree_image.py build/flow/$*/final.def \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) --name $* --output $@
 
 # The floorplan must stop on a netlist that no longer fits the outline
 # A copy of the flow expects 30% growth in place of the measured 20%, as a
@@ -307,26 +295,19 @@ flow-clean:
 	rm -rf build/flow/base build/flow/b0
 
 # Continuous integration
-# The test command: the function checks of release 1.0 and of the saturation
-# flag ECO, both placements with their floorplan checks, equivalence of the
-# placed netlist and the early sign-off of both outlines.
+# The test command: the function checks, both placements with their
+# floorplan checks, equivalence of the placed netlist and the early sign-off
+# of both outlines.
 CI_DIR ?= build/ci
 
-.PHONY: check check-function check-function-eco1 check-place check-equivalence check-early
+.PHONY: check check-function check-place check-equivalence check-early
 
-check: tools-check check-function check-function-eco1 check-place check-equivalence check-early
+check: tools-check check-function check-place check-equivalence check-early
 	@echo "check: passed"
 
 check-function:
 	@echo "check: lock, design, bench, coverage and mutants"
 	signoff run signoff/sts_fpv.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-
-# Apply the ECO's patches before its bench, so that a patch that no longer
-# fits a released source fails here.
-check-function-eco1:
-	@echo "check: lock, design and bench of the saturation flag ECO"
-	$(MAKE) eco-src
-	signoff run signoff/sts_fpv_eco1.toml --only lock,design,bench --out $(CI_DIR)/eco1-function
 
 check-place:
 	$(MAKE) flow-ci
@@ -401,10 +382,10 @@ check-equivalence-final: build/flow/$(VARIANT)/final.odb
 # The equivalence runs merge the clock gate clones into their gates first;
 # the merge must refuse a clone on another enable or a tied test enable.
 .PHONY: check-gate-clone-merge-faults
-check-gate-clone-merge-faults: build/flow/base_eco1/final.odb
+check-gate-clone-merge-faults: build/flow/base/final.odb
 	@for fault in enable-swapped test-enable-low; do \
 	  dir=build/clone-merge-faults/$$fault; rm -rf $$dir; mkdir -p $$dir; \
-	  cp build/flow/base_eco1/final.def build/flow/base_eco1/final.v $$dir/; \
+	  cp build/flow/base/final.def build/flow/base/final.v $$dir/; \
 	  python3 tests/cases/l2_clone_faults.py $$fault $$dir/final.def > $$dir/plant.log 2>&1 \
 	    || { cat $$dir/plant.log; echo "clone merge faults: could not plant $$fault"; exit 1; }; \
 	  if python3 scripts/merge_gate_clones.py $$dir/final.v $$dir/merged.v > $$dir/merge.log 2>&1; then \
@@ -414,111 +395,62 @@ check-gate-clone-merge-faults: build/flow/base_eco1/final.odb
 	done
 
 # Sign-off
-# Rebuild both outlines to GDS side by side, each followed by its saturation
-# flag ECO (release 1.2), then sign off all four configurations side by side
-# beside the project's own layout and netlist checks, and pack release 1.2.
+# Rebuild both outlines to GDS side by side, then sign off both
+# configurations side by side beside the project's own layout and netlist
+# checks, and pack the release.
 # The sign-off runs write runs/signoff.csv at their ends, so record figures
 # (--record) from one configuration at a time, with its signoff-run target.
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 3
-# At most two sign-off runs go beside the own checks: with all four at once
-# on a 47 GB machine, the base's routing check lost a rule-check tile to
-# the memory limit in the release run r30 (each run holds about 5.5 GB,
-# and one tile of its rule check 8 GB).
+# At most two sign-off runs go beside the own checks: each run holds about
+# 5.5 GB, and one tile of its routing rule check 8 GB, on a 47 GB machine.
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_VARIANTS = base b0 base_eco1 b0_eco1
+SIGNOFF_VARIANTS = base b0
 SIGNOFF_NAME_base = sts_fpv
 SIGNOFF_NAME_b0 = sts_fpv_b0
-SIGNOFF_NAME_base_eco1 = sts_fpv_eco1
-SIGNOFF_NAME_b0_eco1 = sts_fpv_b0_eco1
 
-.PHONY: signoff signoff-layout-base signoff-layout-b0 signoff-own-all signoff-own signoff-own-eco1 $(addprefix signoff-run-,$(SIGNOFF_VARIANTS))
-.PHONY: check-routed-floorplan-eco1 check-reset-x-eco1
+.PHONY: signoff signoff-layout-base signoff-layout-b0 signoff-own $(addprefix signoff-run-,$(SIGNOFF_VARIANTS))
 
 # A failing check or sign-off run fails the target, but only after every
 # other one has run and the hand-off has been packed with the verdicts.
 signoff:
 	$(MAKE) $(FLOW_NETLIST) $(BANK_VIEW) $(BANK_ABSTRACT)
-	$(MAKE) eco-synth
 	$(MAKE) -j 2 signoff-layout-base signoff-layout-b0
-	status=0; $(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-own-all $(addprefix signoff-run-,$(SIGNOFF_VARIANTS)) || status=1; \
+	status=0; $(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-own $(addprefix signoff-run-,$(SIGNOFF_VARIANTS)) || status=1; \
 	$(MAKE) handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check or sign-off run failed, see above"; fi; \
 	exit $$status
 
 signoff-layout-base signoff-layout-b0:
 	$(MAKE) final gds VARIANT=$(@:signoff-layout-%=%)
-	$(MAKE) eco1-layout VARIANT=$(@:signoff-layout-%=%)
 
 # The own checks run one after the other, since two makes that reach the
 # same outline's stage rules would race on its digest files.
-signoff-own-all:
-	$(MAKE) signoff-own
-	$(MAKE) signoff-own-eco1
-
 signoff-own:
 	$(MAKE) check-route FLOW_THREADS=2
 	$(MAKE) check-clock-tree check-routed-floorplan VARIANT=b0 FLOW_THREADS=2
+	$(MAKE) check-gate-clone-merge-faults
 	$(MAKE) check-equivalence-final VARIANT=base THREADS=2
 	$(MAKE) check-equivalence-final VARIANT=b0 THREADS=2
 	$(MAKE) check-netlist THREADS=2
 	$(MAKE) views VARIANT=base FLOW_THREADS=2
 	$(MAKE) views VARIANT=b0 FLOW_THREADS=2
 
-# Own checks of the ECO layouts
-signoff-own-eco1:
-	$(MAKE) check-clock-tree VARIANT=base_eco1 FLOW_THREADS=2
-	$(MAKE) check-clock-tree VARIANT=b0_eco1 FLOW_THREADS=2
-	$(MAKE) check-routed-floorplan-eco1
-	$(MAKE) check-gate-clone-merge-faults
-	$(MAKE) eco1-equivalence VARIANT=base THREADS=2
-	$(MAKE) eco1-equivalence VARIANT=b0 THREADS=2
-	$(MAKE) check-scan check-reset-x-eco1 VARIANT=base_eco1 THREADS=2
-	$(MAKE) check-scan check-reset-x-eco1 VARIANT=b0_eco1 THREADS=2
-	$(MAKE) views VARIANT=base_eco1 FLOW_THREADS=2
-	$(MAKE) views VARIANT=b0_eco1 FLOW_THREADS=2
-
-# Hold each ECO layout to its outline's release pin plans
-# The check reads the outline's own settings, since the ECO's variant file
-# reaches them through a source command, which the check does not follow.
-check-routed-floorplan-eco1: build/flow/base_eco1/final.odb build/flow/b0_eco1/final.odb
-	scripts/check_floorplan build/flow/base_eco1/final.def --variant base --stage routed \
-	  --pin-plan doc/pins/sts_fpv_base.csv
-	scripts/check_floorplan build/flow/b0_eco1/final.def --variant b0 --stage routed \
-	  --pin-plan doc/pins/sts_fpv_base.csv --pin-plan doc/pins/sts_fpv_b0.csv
-
-# Check the four-state reset of an ECO netlist
-# The ECO's ID register reads version 0x02, so the check runs a copy of the
-# reset bench that expects it.
-ECO_RESET_BENCH = $(ECO_DIR)/netlist/reset_x_tb.sv
-
-$(ECO_RESET_BENCH): tests/netlist/reset_x_tb.sv
-	@mkdir -p $(@D)
-	sed "s/ID_UPPER = 24'h465001;/ID_UPPER = 24'h465002;/" $< > $@
-	@grep -q "ID_UPPER = 24'h465002;" $@ || { echo "check: $< has no version 0x01 ID to change"; rm -f $@; exit 1; }
-
-check-reset-x-eco1: build/flow/$(VARIANT)/final.v $(ECO_RESET_BENCH)
-	scripts/check_reset_x $< $(NETLIST_CHECK_ARGS) --bench $(ECO_RESET_BENCH) --work $(NETLIST_CHECK_DIR)/$(VARIANT)
-
 $(addprefix signoff-run-,$(SIGNOFF_VARIANTS)): signoff-run-%:
 	signoff run signoff/$(SIGNOFF_NAME_$*).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME_$*)
 
 # Hand-off package
-# One folder for each outline of release 1.2 (base_eco1, b0_eco1), with a
+# One folder for each outline (base, b0), with a
 # manifest of checksums that names the commit and the sign-off run, and
 # holds the layout to the one signed off. The
 # excerpt is written from the packed report, so it is of the same run.
 HANDOFF_DIR ?= build/handoff
 SIGNOFF_RUN ?=
-PIN_PLAN_base = base
-PIN_PLAN_b0 = b0
-PIN_PLAN_base_eco1 = base
-PIN_PLAN_b0_eco1 = b0
 
 handoff:
-	$(MAKE) handoff-outline VARIANT=base_eco1
-	$(MAKE) handoff-outline VARIANT=b0_eco1
+	$(MAKE) handoff-outline VARIANT=base
+	$(MAKE) handoff-outline VARIANT=b0
 
 .PHONY: handoff-outline
 handoff-outline: views
@@ -527,7 +459,7 @@ handoff-outline: views
 	cp build/flow/$(VARIANT)/final.gds $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv.gds
 	cp build/flow/$(VARIANT)/final.def $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv.def
 	cp build/flow/$(VARIANT)/final.odb $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv.odb
-	cp doc/pins/sts_fpv_$(PIN_PLAN_$(VARIANT)).csv $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv_pins.csv
+	cp doc/pins/sts_fpv_$(VARIANT).csv $(HANDOFF_DIR)/$(VARIANT)/layout/sts_fpv_pins.csv
 	cp build/views/$(VARIANT)/sts_fpv.lef build/views/$(VARIANT)/sts_fpv.v build/views/$(VARIANT)/sts_fpv_pg.v \
 	  $(foreach c,$(VIEW_CORNERS),build/views/$(VARIANT)/sts_fpv_$(c).lib build/views/$(VARIANT)/sts_fpv_$(c).spef) \
 	  $(HANDOFF_DIR)/$(VARIANT)/views/

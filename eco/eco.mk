@@ -1,6 +1,13 @@
 # Late change 1 (release 1.1): the CIR saturation flag as an ECO
 #
-# rtl/, model/ and tb/ stay as released. The change is a set of patches under
+# The flag has since been folded into rtl/, model/ and tb/, and the layouts
+# are built with it, so this file is no longer included by the Makefile and
+# nothing in the build or CI reads eco/. It runs as written at commit
+# 90e0fce, where the Makefile includes it, the ECO's sign-off configurations
+# (now in eco/signoff/) sit in signoff/ and its variant files (now in
+# eco/variant/) in flow/variant/.
+#
+# At that commit rtl/, model/ and tb/ are release 1.0's. The change is a set of patches under
 # eco/, applied here to a copy; the copy is synthesized as the equivalence
 # reference of the ECO layouts, and its bench and model are the release 1.1
 # bench and model.

@@ -8,7 +8,7 @@ module reset_x_tb;
   localparam real PCLK_HALF = 10.0;
   localparam int RESET_CYCLES = 16;
   localparam int READY_TIMEOUT = 400;
-  localparam logic [23:0] ID_UPPER = 24'h465001;
+  localparam logic [23:0] ID_UPPER = 24'h465002;
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
