@@ -32,9 +32,9 @@ set target_utilization 0.40
 # Outlines
 # Fixed at RTL freeze. The smaller outline is the base less a north band of
 # 36 rows, and the floorplan places the pins of both where they fit it.
-set die_width 2544.0
-set base_die_height 1272.0
-set smaller_die_height 1174.08
+set die_width 2556.0
+set base_die_height 1278.0
+set smaller_die_height 1180.08
 
 # Taps, the clock tree and timing repair grew the scan netlist's area by
 # 20.2% to the routed base layout of run r14 (651,818 um2 of 542,136 um2).

@@ -127,3 +127,11 @@ build = "python3 tests/cases/l2_clone_faults.py test-enable-low build/flow/base/
 command = "make check-scan VARIANT=base THREADS=2"
 needs = ["build/flow/base/final.def", "build/flow/base/final.v", "build/flow/base/final.odb"]
 says = "check_scan_shift: FAIL chain"
+
+# Search of release 1.2, case L3-1 of the design review
+# The floor pass and the verifier read every subset pair and the scan tests
+# one tap a cycle, so a one-group packet behind a full search misses 480.
+[[fault]]
+name = "l3_serial_search"
+patch = "tests/cases/l3_serial_search.patch"
+fails = "bench:run/test=backtoback,seed=12"
