@@ -180,10 +180,10 @@ Late change 1: saturation flag
 The saturation flag of release 1.1 was reviewed against the requirements
 and the plan's late-change section before the ECO was built. Each row is a
 case that failed in the plan as first written, with the fix that the patch,
-the ECO script and the specification now carry. The first two faults are
-patches of the patched copy, the third a build step that moves one clip
-register's clock pin onto a tap-array clock gate's output in the ECO
-layout.
+the ECO script and the specification carried. The flag is part of the RTL
+from release 1.3. The first two faults are patches of the RTL, the third a
+build step that moves one clip register's clock pin onto a tap-array clock
+gate's output in each layout.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +205,9 @@ layout.
      - Each new flip-flop is clocked from an ungated leaf that already
        clocks its own unit, traced to the clock port through buffers alone.
      - bench ``test=saturation`` (lone packets whose only clip is in the
-       last group's dump, results held in a full queue) on the patched RTL
-       and, in the sign-off gate simulation, on each ECO netlist;
-       equivalence of each ECO netlist with the patched RTL
+       last group's dump, results held in a full queue) on the RTL
+       and, in the sign-off gate simulation, on each final netlist;
+       equivalence of each final netlist with the RTL
      - ``l1_clip_on_gated_leaf``, ``l1_wrong_set_flag``,
        ``l1_flag_kept_at_accept``
    * - L1-2
@@ -217,7 +217,7 @@ layout.
      - medium
      - The timing ECO stage runs once more on each ECO database, with
        delay cells alone, new cells alone placed and the 0.1 ns margin.
-     - sign-off hold at ff in both modes on both ECO layouts, and the
+     - sign-off hold at ff in both modes on both layouts, and the
        endpoint counts before and after in the ECO's record
      - none, a layout property
    * - L1-3
@@ -236,7 +236,7 @@ layout.
      - low
      - The ID register's version field becomes 0x02.
      - bench ``test=registers`` and ``test=saturation`` read 0x02;
-       equivalence of each ECO netlist with the patched RTL
+       equivalence of each final netlist with the RTL
      - none
    * - L2-1
      - A slew rule on the trunk would need a root and two repeaters on the
@@ -248,7 +248,7 @@ layout.
        in the east end) from roots at the pin, double spacing on the tree
        above the leaves, and a stage budget of the latest path in the
        plan (section Clock tree) before the build.
-     - the clock tree check's latest sink at ss on both ECO layouts
+     - the clock tree check's latest sink at ss on both layouts
        (limit 3.0 ns); the release 1.2 record's stage table
      - none
    * - L2-2
@@ -258,7 +258,7 @@ layout.
      - high
      - Every node is two stages from the port (port, root, node), and the
        sinks beside the clock pin hang on a node like all others.
-     - the clock tree check's skew at ss on both ECO layouts (limit
+     - the clock tree check's skew at ss on both layouts (limit
        0.5 ns) and its structural item; node arrivals in the release 1.2
        record
      - none
@@ -270,7 +270,7 @@ layout.
      - Each gate is split into clones of about 100 sinks, each driving one
        level of leaves, so no branch is deeper than another; early
        branches are slowed by smaller drivers, which also saves power.
-     - sign-off's ``clock_power_mw`` goal on both ECO configurations; the
+     - sign-off's ``clock_power_mw`` goal on both configurations; the
        record's cells by level; equivalence of the clones
      - ``l2_clone_enable_swapped`` (sign-off equivalence),
        ``l2_clone_test_enable_low`` (the project's scan shift check)
@@ -282,7 +282,7 @@ layout.
      - The constraints keep taking the reference from the built tree, the
        integration notes give release 1.2's earliest, mean and latest
        insertion at each corner, and the hand-off views carry them.
-     - sign-off's clock, port budget and constraint checks on both ECO
+     - sign-off's clock, port budget and constraint checks on both
        layouts; :doc:`integration`
      - none
 
@@ -294,7 +294,7 @@ core reset's clear of the flags cannot be seen at the ports, since every
 result comes from a packet accepted after the reset and acceptance clears
 the flag as well, so no test shows that clear.
 
-The clone faults plant their case in the final DEF and netlist of each ECO
+The clone faults plant their case in the final DEF and netlist of each
 layout. A clone whose enable comes from a neighbouring gate clocks its
 registers with the wrong enable, which sign-off's equivalence check proves
 different. A clone whose test enable is tied low stops its registers during
@@ -306,3 +306,63 @@ their gates for the checker, and that merge refuses both faults as well
 (``make check-gate-clone-merge-faults``). No fault stands for L2-1, L2-2 and L2-4, which are properties of the
 built tree and its constraints that the checks above measure on every
 layout.
+
+Late change 3: result latency behind another search
+---------------------------------------------------
+
+The repair of release 1.3 was checked against the requirements and the
+plan's cycle budget before the layouts were built. Each row is a case that
+failed in the plan or the bench as they stood, with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 26 17 14
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - fault
+   * - L3-1
+     - THRESH 0, every ENV byte 0xff, uniform samples: a one-group packet
+       that starts on the beat after the last pulse of a packet of 2 or 16
+       groups waits for that packet's whole search and then runs its own.
+       Its result comes 530 cycles after its last pulse at 96 taps and 671
+       at 128, with the queue empty. The cycle budget counted only a
+       packet's own search.
+     - high
+     - The floor pass and the verifier read only the subset pairs that
+       received a group, and the candidate search tests two taps a cycle.
+       The cycle budget counts the wait behind a full search: 415 cycles
+       at 128 taps, 330 at 96.
+     - bench ``test=backtoback`` at 96 taps in sign-off, and at 128 taps
+       by ``make -f tb/bench.mk bench-taps128``
+     - ``l3_serial_search``
+   * - L3-2
+     - The bench held a result to 480 cycles only when it met an idle port
+       and a free search side, and bounded a result that waited behind
+       another search from the previous result instead (up to about 960
+       cycles), so the figure and every run passed on the case of L3-1.
+     - high
+     - Every normal result is held to 480 cycles from its own last pulse
+       beat, less only the cycles in which two results wait in the queue,
+       and counts in the figure.
+     - every bench run; ``test=backtoback`` fails on the release 1.2 RTL
+       (506 cycles at 96 taps, 671 at 128)
+     - ``l3_serial_search``
+   * - L3-3
+     - The repair and the flag in the RTL grow the scan netlist by 1.9%,
+       so in the release 1.2 outline the floorplan's estimate puts the
+       smaller outline at 48.1% against 47.1% and the base at 40.8%.
+     - medium
+     - The outline is derived again from the new netlist by the plan's
+       rule: 2,556 x 1,278 um and 2,556 x 1,180.08 um, within the
+       specification's die areas.
+     - the floorplan's own stop, the routed floorplan check and sign-off's
+       die area goals on both outlines
+     - ``make check-outline-fault``
+
+An entry that the ports cannot place exactly, a result that enters behind
+a result held by ``res_ready``, is counted at its earliest possible cycle,
+so under long back-pressure a late result can pass the check of L3-2.

@@ -10,19 +10,13 @@ derivation in :doc:`plan`.
 Hand-off
 --------
 
-Both outlines are built from the same frozen netlist (39,243 cells, 96
-taps; see the plan, section RTL freeze). Release 1.2 is each outline with
-the saturation flag of release 1.1 added as an ECO (see the plan, section
-Saturation flag ECO) on a rebuilt clock tree (section Clock tree).
-``make signoff`` rebuilds both outlines and both ECO layouts from a clean
-checkout, runs the project's checks and the sign-off command on all four,
-and ends with ``make handoff``, which packs release 1.2 into
-``build/handoff/base_eco1/`` and ``build/handoff/b0_eco1/``, with the
-release pin plans, since neither the ECO nor the new tree moves a pin.
-Release 1.2 is not signed off yet (see the README); the signed-off
-package is release 1.1's. Releases 1.0 and 1.1 are rebuilt and packed
-from their own commits (see the README). Nothing in the package is
-committed.
+Both outlines are built from the same frozen netlist (39,775 cells, 96
+taps; see the plan, section RTL freeze), which holds the saturation flag.
+``make signoff`` rebuilds both outlines from a clean checkout, runs the
+project's checks and the sign-off command on both, and ends with ``make
+handoff``, which packs each outline into ``build/handoff/base/`` and
+``build/handoff/b0/``. Earlier releases are rebuilt and packed from their
+own commits (see the README). Nothing in the package is committed.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +72,11 @@ Outline and pins
      - die (um)
      - core (um, from the die's lower left corner)
    * - base
-     - 2,544 x 1,272
-     - 10.12, 10.88 to 2,533.68, 1,259.36
+     - 2,556 x 1,278
+     - 10.12, 10.88 to 2,545.64, 1,264.80
    * - smaller (next stepping)
-     - 2,544 x 1,174.08
-     - 10.12, 10.88 to 2,533.68, 1,161.44
+     - 2,556 x 1,180.08
+     - 10.12, 10.88 to 2,545.64, 1,166.88
 
 Pins lie on the die edge, signals on met2 (north and south, 0.92 um pitch)
 and met3 (west and east, 0.68 um pitch). The pin plans in ``doc/pins``
@@ -96,10 +90,10 @@ give every pin; in summary:
      - span in the base (um)
    * - west
      - 74 (``smp_``)
-     - y = 560.66 to 610.30
+     - y = 564.06 to 613.70
    * - east
      - 66 (``res_``)
-     - y = 563.38 to 607.58
+     - y = 566.78 to 610.98
    * - north
      - 11 (``sts_``)
      - x = 1,115.27 to 1,124.47
@@ -114,6 +108,10 @@ outline to the committed plans (the smaller outline to the base's plan on
 three edges and to the base's x and order on the north edge), and the
 smaller outline's sign-off configuration holds its ports and their order on
 every edge to the base's.
+
+Releases 1.0 to 1.2 had dies of 2,544 x 1,272 um and 2,544 x 1,174.08 um.
+The die of release 1.3 is 12 um wider and 6 um taller, its north and south
+pins keep their x, and its west and east pins lie 3.40 um higher.
 
 Supplies
 --------
@@ -134,8 +132,9 @@ Clocks
 
 ``clk`` and ``pclk`` enter on the south edge. The block's own tree takes
 ``clk`` up a trunk in the centre channel and along the middle band, and
-gives these arrivals at its flip-flops, timed with sign-off's parasitics of
-each corner and the SDC's 5% OCV (``make check-clock-tree``, run r24):
+gives these arrivals at its flip-flops and bank pins, timed with
+sign-off's parasitics of each corner and the SDC's 5% OCV (``make
+check-clock-tree``, run r31):
 
 .. list-table::
    :header-rows: 1
@@ -144,46 +143,20 @@ each corner and the SDC's 5% OCV (``make check-clock-tree``, run r24):
      - base: earliest, mean, latest (ns)
      - smaller: earliest, mean, latest (ns)
    * - ss_100C_1v60
-     - 2.406, 2.941, 3.260
-     - 2.590, 3.119, 3.495
+     - 2.179, 2.608, 2.750
+     - 2.202, 2.762, 2.978
    * - tt_025C_1v80
-     - 1.320, 1.635, 1.815
-     - 1.424, 1.728, 1.969
+     - 1.206, 1.439, 1.539
+     - 1.215, 1.515, 1.637
    * - ff_n40C_1v95
-     - 0.867, 1.086, 1.221
-     - 0.927, 1.138, 1.315
+     - 0.788, 0.948, 1.018
+     - 0.796, 0.992, 1.077
 
-These are release 1.0's figures (run r24); the latest sinks of release
-1.1's ECO layouts differ from them by 1 and 2 ps (run r27). The limit is 3.5 ns at every
-corner, matching the neighbours' trees. The smaller outline's latest sink
-at ss lies 5 ps inside it.
+The limit is 3.5 ns at every corner, matching the neighbours' trees.
 
-Release 1.2's rebuilt tree gives these arrivals on the ECO layouts (run
-r30, commit 52e865e), with the change from the figures above in brackets:
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - base: earliest, mean, latest (ns)
-     - smaller: earliest, mean, latest (ns)
-   * - ss_100C_1v60
-     - 2.135, 2.668, 2.840 (-0.271, -0.273, -0.420)
-     - 2.073, 2.729, 2.941 (-0.517, -0.390, -0.554)
-   * - tt_025C_1v80
-     - 1.186, 1.468, 1.572 (-0.134, -0.167, -0.243)
-     - 1.151, 1.500, 1.606 (-0.273, -0.228, -0.363)
-   * - ff_n40C_1v95
-     - 0.780, 0.965, 1.040 (-0.087, -0.121, -0.181)
-     - 0.758, 0.983, 1.058 (-0.169, -0.155, -0.257)
-
-Against r29's layouts of release 1.2 (commit 6b119f8), the base's latest
-sink at ss came 0.079 ns earlier and its mean 0.009 ns earlier; the
-smaller outline's mean moved by less than 0.015 ns at every corner.
-
-The mean arrival, from which the port budgets count, comes 0.27 ns
-(base) and 0.39 ns (smaller) earlier at ss than in releases 1.0 and 1.1, so a top balanced to the
-earlier releases must move its reference for release 1.2; the hand-off's views and
+The mean arrival, from which the port budgets count, moves with every
+layout (2.668 and 2.729 ns at ss in release 1.2), so a top balanced to an
+earlier release must move its reference; the hand-off's views and
 constraints carry the figures of the layouts they were written from. The
 port budgets of the constraints count from the mean arrival at the
 registers, so a top that balances its tree to the mean of the corner meets

@@ -261,7 +261,9 @@ may or may not serve that packet.
 
 Because one set is filled while the other is searched, packets can follow
 each other without a gap only when each STS lasts longer than the search of
-the one before, which needs at least 16 groups. A result queue that
+the one before, which needs at least 7 groups at 96 taps and 8 at 128 when
+the packets use every subset pair. A packet whose search waits for the one
+before still meets the result latency below. A result queue that
 ``res_ready`` leaves full stops the search, holds both sets, and drops the
 packets that start meanwhile.
 

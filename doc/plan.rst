@@ -82,23 +82,22 @@ pipelines and the stored magnitudes.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``76da4d7`` ("Store STS polarity bytes with
-constant part-selects"); ``rtl/`` has not changed since. The first full
-pass took this RTL through scan, the clock tree, routing, GDS and whole
-sign-off runs of both outlines (runs r12 to r17) and called for no further
-RTL change. Frozen with it:
+The RTL is frozen at commit ``e0ac507`` ("Fetch the pair floors a stage
+ahead of their adder in the floor pass"), which repairs the result latency
+of a packet that waits behind another search and holds the saturation
+flag. Both outlines of release 1.3 are built from it. Frozen with it:
 
-- ``TAPS = 96``; the synthesized netlist of 39,243 cells and 12,600
+- ``TAPS = 96``; the synthesized netlist of 39,775 cells and 12,814
   flip-flops, from which both outlines are built;
-- the outline (section Outline): the base at 2,544 x 1,272 um and the
-  smaller outline 97.92 um lower, sized from the standard-cell area
-  measured on the first full pass.
+- the outline (section Outline): the base at 2,556 x 1,278 um and the
+  smaller outline 97.92 um lower, derived from this netlist by the same
+  rule as the first outline.
 
 From the freeze on, an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit and in ``runs/``, and the
 continuous-integration run checks coverage (90% of lines and branches)
 besides the bench and mutants. Coverage at the freeze: 99.7% of lines and
-99.3% of branches (whole sign-off run of run r12).
+98.5% of branches (sign-off coverage check of run r31).
 
 Data flow
 ---------
@@ -132,19 +131,27 @@ sooner than 42 cycles later, so a lane pipeline shorter than 32 cycles has
 no read-after-write hazard.
 
 At the end of a packet the set is handed to the search side when that side
-has released the other set. The search reads both ports of the set's four
-banks for TAPS cycles (the floor pass), forms the subset and combined
+has released the other set. For each offset the floor pass reads one
+subset pair on both ports of the set's four banks a cycle, and only the
+pairs in which a subset received a group, so it takes Q cycles for each
+used pair (TAPS cycles with all four). It forms the subset and combined
 magnitudes, the floor sums and the peak, and keeps every tap's combined
-magnitude in registers beside its column. It then forms the threshold
-products, lists the candidates from tap 0 up to the peak, and verifies them
-earliest first with four cycles of bank reads each. The result enters a
-two-entry queue, and the set is released.
+magnitude in registers beside its column, written and shifted two taps at
+a time. It then forms the threshold products, scans the stored taps two a
+cycle from the last tap down, keeps the eight earliest candidates, and
+verifies them earliest first with one bank read for each used pair. The
+result enters a two-entry queue, and the set is released.
 
 Cycle budget
 ~~~~~~~~~~~~
 
 Result latency is counted from the beat that carries the last pulse's chip
-to ``res_valid``.
+to ``res_valid``. The search side takes one set at a time, so the worst
+case is a packet whose search waits behind the whole search of the packet
+before it. The shortest packet waits longest: one group lasts about 42
+beats, and a packet with one used pair has the shortest floor pass and
+verifier of its own. A packet's own path, at 128 taps with all four pairs
+used and eight candidates rejected:
 
 .. list-table::
    :header-rows: 1
@@ -157,20 +164,31 @@ to ``res_valid``.
      - 38
    * - hand-over
      - 2
-   * - floor pass, both ports of four banks (TAPS cycles), with pipeline
-     - 140
+   * - floor pass, Q cycles for each used pair, with pipeline
+     - 136
    * - threshold products
-     - 8
-   * - candidate search over at most 128 stored taps
-     - 130
-   * - verifier, at most 8 candidates of 4 cycles, with pipeline
-     - 56
+     - 6
+   * - candidate search, two stored taps a cycle
+     - 66
+   * - verifier, 8 candidates of one read for each used pair, with
+       pipeline
+     - 44
    * - result into the queue
      - 2
-   * - total, against the limit of 480
-     - 400
+   * - total
+     - 318
 
-The workload run of the testbench measures the figure on the RTL.
+Such a packet's result came 319 cycles after its last pulse in the
+testbench. The search alone, from hand-over to the result, takes 256 cycles with all
+four pairs and 136 with one (208 and 112 at 96 taps). A one-group packet
+that starts on the beat after the last pulse of a packet with all four
+pairs gets its result 415 cycles after its last pulse at 128 taps and 330
+at 96 taps, against the limit of 480.
+
+The testbench measures these figures on the RTL. Its ``backtoback`` run
+sends that pair with the longest searches (packets of 2 and of 16 groups
+ahead of the one-group packet), and every run holds each result to 480
+cycles.
 
 Memories
 --------
@@ -220,44 +238,37 @@ Outline
 
 The banks take 8 x 479.78 x 397.5 um = 1,525,700 um2. Utilization is the
 standard-cell area (taps and clock tree in, fill and decap out) over the
-core area minus the bank area. The outline was derived from the frozen
+core area minus the bank area. The outline is derived from the frozen
 netlist and from the growth measured on the first full pass:
 
-- The frozen netlist (96 taps, 39,243 cells) holds 463,233 um2 of cells,
-  and the scan twins of its flip-flops add 78,903 um2: 542,136 um2.
+- The frozen netlist (96 taps, 39,775 cells) holds 472,293 um2 of cells,
+  and the scan twins of its flip-flops add 80,242 um2: 552,535 um2.
 - Taps, the clock tree and timing repair grow that area. The first full
-  pass (run r14, routed in the first derived outline of 2,516 x 1,258 um)
-  measured 651,818 um2 in the routed base, 20.2% more, and 41.9% of that
-  outline's free area. The floorplan therefore allows 20%: 650,563 um2.
-- At 40% that needs a free area of 1,626,400 um2 and a core of
-  3,152,100 um2, so a 2:1 die of 2,544 x 1,272 um (3,235,968 um2) with the
+  pass (run r14) measured 20.2% in the routed base, so the floorplan
+  allows 20%: 663,042 um2.
+- At 40% that needs a free area of 1,657,600 um2 and a core of
+  3,183,300 um2, so a 2:1 die of 2,556 x 1,278 um (3,266,568 um2) with the
   core 10.12 um inside the west and east edges and 10.88 um inside the
-  north and south edges, on the row and site grid: 2,523.56 x 1,248.48 um,
-  a free area of 1,624,914 um2.
-- Routed (run r18), the base holds 663,764 um2 of cells: 40.8%.
+  north and south edges, on the row and site grid: 2,535.52 x 1,253.92 um,
+  a free area of 1,653,639 um2.
+- Routed (run r31), the base holds 660,789 um2 of cells: 40.0%.
 
 The next stepping gives up a full-width north band of 15% of the base's free
-area, 243,737 um2 or 96.6 um at a core width of 2,523.56 um, rounded up to
-36 rows (97.92 um). The smaller die is 2,544 x 1,174.08 um (2,986,860 um2)
-with a free area of 1,377,807 um2. With the same cells its utilization
-would be 40% / 0.85 = 47.1%; routed (run r18) it holds 655,138 um2 of
-cells, 47.5%.
-
-The plan's first outline of 2,440 x 1,220 um held the first netlist at 128
-taps at 53%, and the first derived outline of 2,516 x 1,258 um (15%
-allowance for taps and placement buffers only) routed at 41.9%; neither is
-used.
+area, 248,046 um2 or 97.83 um at a core width of 2,535.52 um, rounded up to
+36 rows (97.92 um). The smaller die is 2,556 x 1,180.08 um (3,016,284 um2)
+with a free area of 1,405,361 um2. With the same cells its utilization
+would be 40% / 0.85 = 47.1%; routed (run r31) it holds 669,156 um2 of
+cells, 47.6%.
 
 The outline is frozen with the RTL. Both dies are fixed settings of the
-flow (2,544 x 1,272 um and 2,544 x 1,174.08 um), and the specification's
-limits hold them as goals on the die area (3,225,000 to 3,310,000 um2 and
-2,980,000 to 3,052,000 um2). The floorplan still derives the outline from
-the netlist it reads, but only as a check: it stops when the netlist would
-route more than one point away from 40% in the base or 47.1% in the smaller
-outline, so a changed netlist can no longer move the die, the banks or the
-pins unnoticed. The pins of both routed outlines stand in the committed pin
-plans (``doc/pins``), and ``make check-routed-floorplan`` holds every build
-to them.
+flow, and the specification's limits hold them as goals on the die area
+(3,225,000 to 3,310,000 um2 and 2,980,000 to 3,052,000 um2). The
+floorplan still derives the outline from the netlist it reads, but only as
+a check: it stops when the netlist would route more than one point away
+from 40% in the base or 47.1% in the smaller outline, so a changed netlist
+can no longer move the die, the banks or the pins unnoticed. The pins of
+both routed outlines stand in the committed pin plans (``doc/pins``), and
+``make check-routed-floorplan`` holds every build to them.
 
 Placement
 ~~~~~~~~~
@@ -312,7 +323,7 @@ Clock tree
 has the same four stages to every sink: a root at the pin for each arm, a
 node in each zone, a clock gate clone or a branch buffer for each cluster,
 and a leaf for about 18 sinks. Insertion delay is at most 3.5 ns at every
-flip-flop and bank pin at every corner, and release 1.2 holds the latest
+flip-flop and bank pin at every corner, and the clock tree check holds the latest
 sink at ss to 3.0 ns and the skew at ss to 0.5 ns. No core flip-flop stands
 in the die's far corners.
 
@@ -333,8 +344,8 @@ in the die's far corners.
    toward their centres (each sink to the nearest group centre, no group
    growing by more than a tenth), and each leaf stands at the centre of
    its sinks. The refinement does not hold a group to the 250 um span: in
-   r30 one leaf of the base and three of the smaller outline span 252 to
-   299 um. A bank's clock pin on the edge that faces the band joins
+   r30 one leaf of the base and three of the smaller outline spanned 252
+   to 299 um (the layouts of r31 were not counted). A bank's clock pin on the edge that faces the band joins
    the band's clusters, the other one the outer strip's; a strip pin far
    from its nearest flip-flops can still get a leaf of its own.
 4. The clusters are cut into zones of about 20, west to east along the
@@ -433,7 +444,7 @@ real branch, since no branch is heaviest at every stage. A slew rule on the
 arms would add repeaters (case L2-1 of the design review), and every node
 being two stages from the port leaves only the arms' wire between the
 nodes' inputs (case L2-2). The figures that the build and the routed layouts
-reached are in the records of release 1.2.
+reached are in the records of r30 and r31.
 
 Timing ECO
 ~~~~~~~~~~
@@ -482,113 +493,20 @@ violation. Hold into the banks' pins stayed above the margin and was not
 touched (at least 0.157 ns in the base and 0.134 ns in the smaller outline
 at sign-off, run r24).
 
-Saturation flag ECO (release 1.1)
----------------------------------
+Saturation flag
+---------------
 
-Release 1.1 adds the SATURATED flag in bit 55 of the result and version
-0x02 in the ID register (:doc:`interface`) as a functional ECO on both
-routed release databases: a functional ECO, which changes logic and
-must match the new RTL, in the sense of "What is an ECO in physical
-design?", section Technical Explanation. ``rtl/``, the testbench and the
-release flow stay as released, so ``make`` still rebuilds release 1.0. The
-change is a patch under ``eco/`` that make applies to a copy; the copy is
-synthesized as the reference of the ECO netlists, and its testbench is the
-release 1.1 bench. ``eco/eco1.tcl`` then edits each outline's database
-after its timing ECO stage, and the release's own timing ECO, finish, GDS
-and view stages run once more on the result in ``build/flow/base_eco1``
-and ``build/flow/b0_eco1``.
-
-Logic
-~~~~~
-
-The patch adds ten flip-flops. Each dump lane registers a clip event for
-each set (``clip_event[1:0]``) at the edge that ends a write whose I or Q
-total overflowed, and each set has a flag (``set_saturated``) in the set
+Bit 55 of the result is the SATURATED flag, and the ID register's version
+is 0x02 (:doc:`interface`). Each dump lane registers a clip event for each
+set (``clip_event[1:0]``) at the edge that ends a write whose I or Q total
+overflowed, and each set has a flag (``set_saturated``) in the set
 control. A flag clears when a packet is accepted into its set and sets on
 any lane's event for it. The search control puts the searched set's flag,
-zero for a failed packet, into bit 55, and the result queue's bit 55
-becomes an ordinary bit.
+zero for a failed packet, into bit 55.
 
-The ECO script builds the same logic by hand in the database. Every new
-cell and connection is found by name, and the script stops if one is
-missing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - cells
-     - taken from the release netlist
-   * - overflow of each lane
-     - two NOR gates a lane, one for each half
-     - the adders' own positive and negative overflow terms, the nets that
-       already select the saturated value
-   * - clip events
-     - one AND-OR-INVERT gate and one flip-flop for each lane and set
-     - the write enable of the set's bank for that lane, at the D pins of
-       the bank's mask registers
-   * - set flags
-     - a chain of OR gates that gathers each set's events from lane to
-       lane, the clear terms and one flip-flop a set
-     - the set control's state registers and the start mark
-       ``u_delay_line.marks[14]``
-   * - bit 55
-     - a multiplexer and an AND gate
-     - ``search_set`` and ``packet_status[1]`` of the search control
-   * - result queue
-     - one AND-OR gate ahead of each entry's D pin
-     - the queue's load terms of both entries
-   * - version
-     - one gate ahead of each of bits 8 and 9 of the response register
-     - the ID word's load term
-
-Synthesis folded bit 55's zero into the load logic of the queue's two
-bit-55 registers, which it kept, so there is no tie cell to remove: the new
-load term goes in ahead of their D pins. The overflow, load and ID terms
-are inner nets of the release netlist. They were picked by simulating both
-routed netlists with random register values and comparing every net with
-the patched RTL's terms, and they carry the same names and levels in both
-outlines. The equivalence checker proves each ECO netlist equal to the
-patched RTL.
-
-Placement and clocking
-~~~~~~~~~~~~~~~~~~~~~~
-
-New cells go into free rows beside the cells they connect to: the overflow
-gates, clip gates and clip flip-flops beside each lane's adders, between
-the tap array and the banks; the flags and their gates beside the set
-control; bit 55 beside the search control; the queue gates beside the
-queue's bit-55 registers at the east end; the version gates beside the
-response register. A buffer beside the driver takes each new load of a
-release net, so the release's own wires keep their slews. Each set's
-events are gathered from lane to lane, west to east, so one wire a set
-crosses the die to the set control, and nets over 500 um get buffers in
-line. The legalizer runs with every start cell locked.
-
-Each new flip-flop is clocked from the leaf of the nearest register of its
-own unit (a lane's ``sum_i`` registers, the set control's state), traced
-to the clock port through buffers alone, so none hangs below a clock gate.
-The tap array's gates are closed during the last group's dump, when a
-lone packet's only clip can happen, and the search gates are closed when
-a result enters the queue. Leaves that clock ``u_sts_rx.fill[4]`` and
-``u_fp_verify.envelope_high[4]``, the latest sinks of release 1.0, are
-never used. The asynchronous reset comes from the nearest register on the
-core reset.
-
-Scan and timing
-~~~~~~~~~~~~~~~
-
-Each new flip-flop goes into the nearest chain, ahead of the nearest flop
-on ``clk`` whose own shift input comes from another flop on ``clk``, so no
-lockup latch or port moves and the eight chains stay. A chain takes two
-new flops at most, so the chains stay within two flops of each other
-(1,575 to 1,577). The script writes the chain lengths for the scan shift
-check.
-
-Only the touched nets are routed again, on met1 to met4. The release's
-timing ECO stage then runs once more on each ECO database with the ECO
-variant's settings, which allow delay cells alone, so only the new scan
-hops and flag paths can be padded, with the release's 0.1 ns hold margin at
-ff. New cells alone are placed in it. Its cells and nets count in the
-ECO's targets: at most 200 cells added, at most 400 nets rerouted and no
-start cell moved, each a goal of the ECO's own sign-off configuration.
+Releases 1.1 and 1.2 added this logic as a functional ECO on the routed
+release 1.0 databases, in the sense of "What is an ECO in physical
+design?", section Technical Explanation. The ECO's patches, script,
+variant files and sign-off configurations stay in ``eco/`` and run as
+written at commit ``90e0fce``. From release 1.3 the logic is part of the
+RTL and both outlines are built with it.
