@@ -23,6 +23,8 @@ compares.
        12,600 flops, the netlist at 96 taps. C2: 39,251 cells, C with the padded reads.
        C2+eco1: C2's routed layout with the saturation flag ECO of release 1.1, whose
        reference is the patched copy's netlist (39,138 cells).
+       D: 39,775 cells and 12,814 flops, release 1.3's netlist with the repaired search
+       and the flag in the RTL.
    * - func_wns_ns, func_tns_ns
      - setup slack in the functional mode, without the shift paths into SCD pins, lockup
        latches and ``scan_out`` (empty where it was not taken apart)
