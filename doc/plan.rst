@@ -151,44 +151,40 @@ case is a packet whose search waits behind the whole search of the packet
 before it. The shortest packet waits longest: one group lasts about 42
 beats, and a packet with one used pair has the shortest floor pass and
 verifier of its own. A packet's own path, at 128 taps with all four pairs
-used and eight candidates rejected:
+used and eight candidates rejected, as the simulator measures it:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-   * - last window completes (127 chips), select and add
+   * - last window completes (``ceil((TAPS+4)/6) - 1`` beats), select and
+       add
      - 24
    * - last dump, 32 taps per lane, with the lane's pipeline
      - 38
-   * - hand-over
-     - 2
-   * - floor pass, Q cycles for each used pair, with pipeline
-     - 136
-   * - threshold products
-     - 6
-   * - candidate search, two stored taps a cycle
-     - 66
-   * - verifier, 8 candidates of one read for each used pair, with
-       pipeline
-     - 44
-   * - result into the queue
-     - 2
+   * - search from the hand-over to the result's entry: the floor pass (Q
+       cycles for each used pair, with its pipeline), the threshold
+       products, the candidate search (two stored taps a cycle) and the
+       verifier (8 candidates of one read for each used pair)
+     - 256
+   * - ``res_valid`` after the entry
+     - 1
    * - total
-     - 318
+     - 319
 
-Such a packet's result came 319 cycles after its last pulse in the
-testbench. The search alone, from hand-over to the result, takes 256 cycles with all
-four pairs and 136 with one (208 and 112 at 96 taps). A one-group packet
-that starts on the beat after the last pulse of a packet with all four
-pairs gets its result 415 cycles after its last pulse at 128 taps and 330
-at 96 taps, against the limit of 480.
+The search takes about 1.5 cycles a tap and 64 more (208 cycles at 96
+taps), and 136 cycles with one used pair (112 at 96 taps). A one-group
+packet that starts on the beat after the last pulse of a packet with all
+four pairs gets its result 415 cycles after its last pulse at 128 taps and
+330 at 96 taps, against the limit of 480.
 
 The testbench measures these figures on the RTL. Its ``backtoback`` run
 sends that pair with the longest searches (packets of 2 and of 16 groups
-ahead of the one-group packet), and every run holds each result to 480
-cycles.
+ahead of the one-group packet), its ``search`` run holds a packet with
+eight rejected candidates to the total above (scaled to the tap count,
+with four cycles for the last pulse's place in its beat), and every run
+holds each result to 480 cycles.
 
 Memories
 --------
