@@ -295,19 +295,25 @@ flow-clean:
 	rm -rf build/flow/base build/flow/b0
 
 # Continuous integration
-# The test command: the function checks, both placements with their
-# floorplan checks, equivalence of the placed netlist and the early sign-off
-# of both outlines.
+# The test command: the function checks, the bench at 128 taps, both
+# placements with their floorplan checks, equivalence of the placed netlist
+# and the early sign-off of both outlines.
 CI_DIR ?= build/ci
 
-.PHONY: check check-function check-place check-equivalence check-early
+.PHONY: check check-function check-bench-taps128 check-place check-equivalence check-early
 
-check: tools-check check-function check-place check-equivalence check-early
+check: tools-check check-function check-bench-taps128 check-place check-equivalence check-early
 	@echo "check: passed"
 
 check-function:
 	@echo "check: lock, design, bench, coverage and mutants"
 	signoff run signoff/sts_fpv.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# The sign-off bench runs at the built 96 taps; the largest tap count is
+# held to the same runs here.
+check-bench-taps128:
+	@echo "check: bench at 128 taps"
+	$(MAKE) -f tb/bench.mk bench-taps128 BENCH_THREADS=4
 
 check-place:
 	$(MAKE) flow-ci
