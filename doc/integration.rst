@@ -134,7 +134,7 @@ Clocks
 ``clk`` up a trunk in the centre channel and along the middle band, and
 gives these arrivals at its flip-flops and bank pins, timed with
 sign-off's parasitics of each corner and the SDC's 5% OCV (``make
-check-clock-tree``, run r31):
+check-clock-tree``, run r32, whose base layout is that of r31):
 
 .. list-table::
    :header-rows: 1
@@ -144,13 +144,13 @@ check-clock-tree``, run r31):
      - smaller: earliest, mean, latest (ns)
    * - ss_100C_1v60
      - 2.179, 2.608, 2.750
-     - 2.202, 2.762, 2.978
+     - 2.147, 2.759, 2.993
    * - tt_025C_1v80
      - 1.206, 1.439, 1.539
-     - 1.215, 1.515, 1.637
+     - 1.175, 1.515, 1.640
    * - ff_n40C_1v95
      - 0.788, 0.948, 1.018
-     - 0.796, 0.992, 1.077
+     - 0.777, 0.993, 1.069
 
 The limit is 3.5 ns at every corner, matching the neighbours' trees.
 

@@ -352,8 +352,9 @@ in the die's far corners.
    longest.
 5. Each side's nodes (west and east of the pin along the band, and the
    east end), in order of distance from the pin, are cut into arms of at
-   most six nodes, three in the taller east end: six arms in the base and
-   eight in the smaller outline. One root for each arm stands in the rows
+   most six nodes (five in the smaller outline, whose far west arm passed
+   sign-off's slew limit with six in run r31), three in the taller east
+   end: six arms in the base and eight in the smaller outline. One root for each arm stands in the rows
    above the clock pin, and its net runs up the centre channel to its
    nodes, routed at double spacing.
 6. Leaves whose output slew at ss exceeds 0.22 ns (about 0.13 ns at tt,

@@ -18,8 +18,6 @@ set node_branches 20
 set cluster_span [expr {300 * $dbu}]
 set leaf_span [expr {250 * $dbu}]
 set node_span [expr {500 * $dbu}]
-set arm_nodes 6
-set arm_nodes_end 3
 
 # Find the bank rows and columns
 set columns {}
@@ -444,8 +442,8 @@ foreach zone [lsort -real -index 2 $zones] {
 
 # Group the nodes into arms
 # Each side's nodes are taken in order of distance from the pin and cut
-# into equal arms of at most six nodes, three in the tall east end, so that
-# no root drives much more than 450 fF.
+# into equal arms of at most arm_nodes nodes, arm_nodes_end in the tall
+# east end, so that no root drives much more than 450 fF.
 set arms {}
 dict for {side nodes} $sides {
   set nodes [lsort -real -index 1 $nodes]

@@ -93,6 +93,12 @@ set clock_layers met3-met4
 set tree_clock_layers met1-met4
 set placement_stages {floorplan pdn scan_swap global_place scan_stitch}
 
+# Clock tree arms
+# A root at the pin drives at most this many nodes along each side of the
+# band, and fewer in the tall east end.
+set arm_nodes 6
+set arm_nodes_end 3
+
 # Timing ECO
 # The routed clock tree is balanced again on the extracted wires.
 set balance_clock_tree 1
