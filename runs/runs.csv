@@ -93,3 +93,7 @@ r30_clock_power,C2+eco1,base,2544 x 1272,signoff,,,,,,,,,trial 32 (band-facing b
 r30_clock_power,C2+eco1,b0,2544 x 1174,signoff,,,,,,,,,trial 32: clock power 13.804 mW; clock check passed (138.9 ps)
 r30_clock_power,C2+eco1,base,2544 x 1272,signoff,0.731,0.000,,0.101,,0,635518,,trial 33 (32 with leaf groups refined toward their centres; the flag ECO off leaves over 0.18 ns at ss): release 1.2 layouts; 2.840 / 0.480 ns; clock power 12.765 mW; power 115.35 mW
 r30_clock_power,C2+eco1,b0,2544 x 1174,signoff,0.332,0.000,,0.101,,0,642165,,trial 33: release 1.2 layouts; 2.941 / 0.649 ns; clock power 13.333 mW; power 117.40 mW
+r31_latency_repair,D,base,2556 x 1278,eco,0.322,0.000,14.130,0.100,,0,660789,40.0,search reads used pairs only and scans two taps a cycle; outline derived again; 2.750 / 0.342 ns
+r31_latency_repair,D,b0,2556 x 1180,eco,0.482,0.000,15.922,0.101,,0,669156,47.6,2.978 / 0.544 ns
+r31_latency_repair,D,base,2556 x 1278,signoff,0.323,0.000,,0.100,,0,635743,40.0,release run at c922fb0 in 3605 s: SIGNOFF PASS; 19 faults caught; clock power 12.675 mW; power 115.14 mW
+r31_latency_repair,D,b0,2556 x 1180,signoff,0.482,0.000,,0.054,,0,648326,47.6,release run: SIGNOFF FAIL on electrical (clock_node_0/A 0.762 ns slew at ss against 0.75); clock power 13.112 mW; power 116.81 mW
