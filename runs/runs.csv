@@ -97,3 +97,5 @@ r31_latency_repair,D,base,2556 x 1278,eco,0.322,0.000,14.130,0.100,,0,660789,40.
 r31_latency_repair,D,b0,2556 x 1180,eco,0.482,0.000,15.922,0.101,,0,669156,47.6,2.978 / 0.544 ns
 r31_latency_repair,D,base,2556 x 1278,signoff,0.323,0.000,,0.100,,0,635743,40.0,release run at c922fb0 in 3605 s: SIGNOFF PASS; 19 faults caught; clock power 12.675 mW; power 115.14 mW
 r31_latency_repair,D,b0,2556 x 1180,signoff,0.482,0.000,,0.054,,0,648326,47.6,release run: SIGNOFF FAIL on electrical (clock_node_0/A 0.762 ns slew at ss against 0.75); clock power 13.112 mW; power 116.81 mW
+r32_release_1_3,D,b0,2556 x 1180,signoff,0.535,0.000,,0.100,,0,647570,47.6,west side in three arms of four nodes; release run at f05ad9f in 4119 s: SIGNOFF PASS; 5 faults caught; 2.993 / 0.620 ns; clock power 13.159 mW; power 116.70 mW
+r32_release_1_3,D,base,2556 x 1278,signoff,0.323,0.000,,0.100,,0,635743,40.0,release run: SIGNOFF PASS; DEF as r31; 19 faults caught
