@@ -41,8 +41,12 @@ result (every bench run checks against the reference model):
   once a read, and a tap's coherent sum restarts on its first used pair.
 - The stored magnitudes move two entries at a time (in the fill through
   one staging word for each quarter), and the candidate scan tests two
-  taps a cycle, pushing up to two candidates a cycle so that the list
-  still holds the eight earliest.
+  taps a cycle and pushes the pair's candidate in front, so that the list
+  still holds the eight earliest. At most one tap of a pair can qualify,
+  since two neighbouring taps cannot both be local maxima, so the list's
+  path for two candidates in one cycle is never taken. This was found on
+  reading the diff after r32; the path stays in the released RTL as a few
+  unused cells.
 - The verifier reads only the used pairs of each candidate.
 
 Figures from the simulator (the bench's ``backtoback`` run and a scratch

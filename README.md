@@ -86,6 +86,14 @@ rest on their typical-only timing view and are estimates. The mutant check
 caught 28 of the 30 mutants drawn from all logic and 17 of the 20 drawn
 from control logic, against bars of 85% and 70%.
 
+Closed in release 1.3, by run r32 at commit f05ad9f: the result latency
+of a packet behind another search (330 cycles at 96 taps, 415 at 128,
+bench `backtoback`), the bench's check of every result, the flag in the
+RTL with both outlines built from one netlist, the outline derived again
+within the specification's die areas, the smaller outline's clock slew,
+both clock power goals of release 1.2, and `SIGNOFF PASS` with the release
+bars on both outlines in one clean-clone `make signoff`.
+
 What stays open in release 1.3 (the skew in `signoff/pending` with its
 figure and cause; each item in the records of r28 to r31):
 
@@ -109,6 +117,9 @@ figure and cause; each item in the records of r28 to r31):
   taps the `backtoback` run passes (351 and 394 cycles), but the `normal`
   and `registers` runs, and at 104 the `fullscale` run, fail on the last
   ENV register's readback, on this RTL and on release 1.2's alike.
+- The candidate list of the repaired scan has a path for two candidates
+  in one cycle that is never taken, since two neighbouring taps cannot
+  both be local maxima; it costs a few cells in both outlines.
 - Five mutants survive the bench (2 of the 30 drawn from all logic and 3
   of the 20 from control logic); two of them lie in the repaired search
   and were not analysed.
