@@ -407,8 +407,8 @@ Bits not listed read as zero and ignore writes.
    * - 0x040 + 4n
      - ENVn
      - RW
-     - 8j+7:8j ENV[4n+j], in 256ths (reset 0x40 each), for n below
-       ceil(TAPS/16)
+     - 8j+7:8j ENV[4n+j] for 4n+j below TAPS/4, in 256ths (reset 0x40
+       each), for n below ceil(TAPS/16)
 
 Every counter and every field of SETn is zero after a core reset. At the
 start of an accepted packet its set's PACKET takes the packet number,

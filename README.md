@@ -113,10 +113,12 @@ figure and cause; each item in the records of r28 to r31):
   `res_ready` at its earliest possible entry, since the ports cannot show
   the exact cycle, so under long back-pressure a late result can pass it.
 - The specification allows every multiple of 8 from 96 to 128 taps, and
-  the project builds 96 and runs the bench at 96 and 128. At 104 and 120
-  taps the `backtoback` run passes (351 and 394 cycles), but the `normal`
-  and `registers` runs, and at 104 the `fullscale` run, fail on the last
-  ENV register's readback, on this RTL and on release 1.2's alike.
+  the project builds 96 and runs the bench at 96 and 128. At 120 taps
+  every bench run passes. At 104 taps every run but `fullscale` passes,
+  and `fullscale` fails its own check that the many-path case drives a
+  subset floor times 255 to bit 27. With seed 6 the channel it draws at
+  104 taps reaches 129,956,925, 3% short (`make -f tb/bench.mk
+  bench-taps104`).
 - The candidate list of the repaired scan has a path for two candidates
   in one cycle that is never taken, since two neighbouring taps cannot
   both be local maxima; it costs a few cells in both outlines.
