@@ -12,6 +12,7 @@ as sign-off extracts them, at maximum RC for ss and minimum RC for ff, and rows 
 run of the sign-off command on that layout, which extracts and times it afresh; excerpts of
 those runs are in ``signoff/``, and ``signoff.csv`` holds the figures its record check
 compares.
+Run r33 ran the bench alone, with no layout, so it has a record and no row.
 
 .. list-table::
    :header-rows: 1

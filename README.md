@@ -94,8 +94,13 @@ within the specification's die areas, the smaller outline's clock slew,
 both clock power goals of release 1.2, and `SIGNOFF PASS` with the release
 bars on both outlines in one clean-clone `make signoff`.
 
-What stays open in release 1.3 (the skew in `signoff/pending` with its
-figure and cause; each item in the records of r28 to r31):
+Closed after release 1.3, by run r33 at commit 7c02a4c (bench only, no
+change to the design): the ENVn row of the interface specification lists
+only the entries below TAPS/4, and the bench's register-map case passes at
+104 and 120 taps.
+
+What stays open in release 1.3 (the skew and the 104-tap `fullscale` run
+in `signoff/pending` with their figures and causes; each item in the records of r28 to r31 and r33):
 
 - Skew at ss in the smaller outline is 0.620 ns against 0.5 ns (0.649 ns
   in release 1.2, 0.544 ns in r31, whose far west arm broke the slew
@@ -117,8 +122,8 @@ figure and cause; each item in the records of r28 to r31):
   every bench run passes. At 104 taps every run but `fullscale` passes,
   and `fullscale` fails its own check that the many-path case drives a
   subset floor times 255 to bit 27. With seed 6 the channel it draws at
-  104 taps reaches 129,956,925, 3% short (`make -f tb/bench.mk
-  bench-taps104`).
+  104 taps reaches 129,956,925, 3% short (run r33 at commit 7c02a4c,
+  `make -f tb/bench.mk bench-taps104`).
 - The candidate list of the repaired scan has a path for two candidates
   in one cycle that is never taken, since two neighbouring taps cannot
   both be local maxima; it costs a few cells in both outlines.
